@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan of the detector was reviewed before design work by reviewers who got
+only the requirements and the plan. They worked concrete cases through it by
+hand, recomputed its budgets and reported only faults that they could show,
+each with its failing case. Findings R1 to R11 come from that review. The
+revised plan was reviewed again in the same way, which gave cases C1 to C5. The
+plan was fixed as stated below, and the specification describes the fixed
+design.
+
+The last column names the testbench run (a plusarg of the top-level testbench)
+or the run that covers each row. A row marked planned names a test or run that
+does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With levels at 256v - 1920, tap 1 at 0.25 and two outer symbols in a row
+       give a true sample of 2400, which clips at 2047. The outer candidate then
+       slices one level low.
+     - serious
+     - Levels at 128v - 960 and a slicer on [-1024, 1023], which leave 1,087
+       LSB of headroom above the outer level.
+     - ``+test=headroom`` (planned)
+   * - R2
+     - Reordering (A, B, C, D) to (B, A, C, D) feeds the decisions of A into the
+       taps and select of B, and a cleared history entry reads as the lowest
+       level. The first decisions after the switch are off by several levels,
+       also in lanes whose pair did not move.
+     - serious
+     - A valid bit on every history entry, a zero product for an invalid entry,
+       an unoffset seventeenth candidate for an invalid previous decision, and
+       invalidation only of lanes whose pair changes. Handing history to a pair
+       that moves later is listed as a limitation.
+     - ``+test=reorder`` (planned)
+   * - R3
+     - A capture stopped by idle entry after 100 symbols leaves a read of
+       capture word 0 waiting forever, with every later request queued behind
+       it. A coefficient write during a stalled set read hangs in the same way.
+     - serious
+     - A capture read during a capture is answered BUSY at once, idle entry and
+       a DSP reset end a capture with a status bit, and both SRAMs and their
+       controllers run on the configuration clock gate.
+     - ``+test=capture_idle`` (planned)
+   * - R4
+     - One flipped bit in a length field makes the engine take the following
+       headers as data and swallow the packets behind them. A misframed packet
+       can also pass the CRC-16 by chance.
+     - serious
+     - A header with a sync pattern and its own CRC-8, a length bound, and a
+       hunt for the next valid header after every error, starting with the
+       words that followed a failed header.
+     - ``+test=framing`` (planned)
+   * - R5
+     - A management reset while the DSP half of the crossing holds a request
+       lets the old answer be taken for the first request after the reset.
+     - serious
+     - The DSP half finishes the old access and drops its answer through the
+       handshake, and ``cfg_rx_ready`` stays low until the synchronized
+       acknowledge and busy flags are both clear.
+     - ``+test=mgmt_reset`` (planned)
+   * - R6
+     - A symbol every ten cycles keeps the partition busy, so quiet never
+       rises, and a symbol taken just before the gate closes comes out after
+       the wake inside the new stream. ``decP_valid`` can also stay high while
+       quiet.
+     - serious
+     - The input is closed first and dropped symbols are counted, quiet waits
+       until the input register, the partition and the output register are
+       empty, and the input opens only after the wake wait.
+     - ``+test=idle`` (planned)
+   * - R7
+     - With one trunk, the west strip registers of port 0 are clocked about
+       30 ps after the partition clock pin and the partition registers a whole
+       partition insertion later. The 200 ps of skew fails hold on the symbol
+       buses.
+     - serious
+     - Latency budgets by register group: T at most 250 ps to each partition
+       pin, I at most 250 ps inside, and the top registers that exchange data
+       with a partition within 50 ps of T + I.
+     - flat timing script ``scripts/flat_timing.tcl`` at SS and FF (planned)
+   * - R8
+     - With M7 straps fed at one point per 40 um tile, one strap carries about
+       0.8 mA over 31 um at 0.74 ohm/um, about 18 mV or 2.6%, which exceeds the
+       share of the top.
+     - serious
+     - Feed points on every M7 strap at each crossing of the chip grid's M8
+       straps at a 20 um pitch, stated as a requirement on the chip grid, and
+       the limit split as 0.4% partition and 1.6% top.
+     - sign-off ir check of ``vdfe_top`` (planned)
+   * - R9
+     - The tap-2 loop in LVT cells at SS, with sixteen slicers inside, takes
+       about 1,121 ps before wires against a 1,111 ps period. Splitting the
+       loop would raise the latency to 16 cycles, over the limit of 13.
+     - serious
+     - Candidate sums registered before saturation and one slicer after the
+       select, SLVT cells by slack on the loop cones only, and multiplexed
+       precomputed multiples if the SLVT share exceeds 20%.
+     - placed timing of ``vdfe_port`` at SS and the SLVT share script
+       (planned)
+   * - R10
+     - About 3,700 scan flops and 22,000 other cells need about 3,600 um2,
+       which fills a 125 x 62.5 um partition to 60% instead of 53%.
+     - minor
+     - The partition is sized from the first scan-swapped synthesis, first
+       estimate 133 x 66.5 um, and the top floorplan takes the size as a
+       parameter.
+     - CI floorplan check ``scripts/check_floorplan.py`` (planned)
+   * - R11
+     - Read as width to height, 1:2 partitions in two columns give a top about
+       twice as tall as wide.
+     - minor
+     - None needed. The plan lays the 1:2 rectangle with its long side
+       east-west, which keeps the top near square and the buses short.
+     - none, because the finding is a reading of the requirement and nothing
+       in the design changed
+   * - C1
+     - After a wake, the lane histories still hold decisions from before the
+       quiet period, and the first symbols are decided with feedback from a
+       channel that has since been retrained.
+     - serious
+     - The idle sequencer pulses a history clear after the drain, while the
+       clock still runs, and every lane starts the wake with no history.
+     - ``+test=idle`` (planned)
+   * - C2
+     - A reset synchronizer output with asynchronous assertion, used directly
+       as a synchronous reset, reaches the registers at an untimed moment, so
+       that parts of the logic enter reset on different edges.
+     - serious
+     - Two plain flops follow the synchronizer, and every synchronous reset is
+       taken from the last of them.
+     - reset-structure check in the crossing sign-off check, and
+       ``+test=dsp_reset`` (planned)
+   * - C3
+     - A DSP reset while an access is in flight clears the DSP half of the
+       crossing, and the management half then waits forever for an
+       acknowledge, so the packet engine never answers.
+     - serious
+     - The DSP reset is synchronized into the management domain. A waiting
+       access then completes with RESET, and new accesses complete with RESET
+       at once.
+     - ``+test=dsp_reset`` (planned)
+   * - C4
+     - Resetting the DSP half of the crossing with the management reset leaves
+       the fabric and the partition running, and their late acknowledge of the
+       old access answers the first request after the reset.
+     - serious
+     - The DSP half is not reset by the management reset. Its busy and
+       acknowledge flags are synchronized back, and a new request starts only
+       when both are clear.
+     - ``+test=mgmt_reset`` (planned)
+   * - C5
+     - Counted from the ``dsp_clk`` pin, the 555 ps output delay and 33 ps of
+       uncertainty leave 523 ps, which an output register clocked up to 595 ps
+       after the pin overruns by 72 ps.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers, as
+       the sign-off timing does, and the canceller and decoder clocks are
+       aligned to that arrival.
+     - flat timing script ``scripts/flat_timing.tcl`` at SS and FF (planned)
