@@ -433,8 +433,8 @@ Status codes
        executed
    * - 6
      - TIMEOUT
-     - 1024 consecutive ``mgmt_clk`` cycles pass with no word transferred while a
-       packet is incomplete, nothing is executed
+     - 1024 consecutive ``mgmt_clk`` cycles pass with no word transferred
+       while a packet is incomplete, nothing is executed
 
 Execution
 ~~~~~~~~~
@@ -587,13 +587,15 @@ Feedback sets
 
 A ``SET_SWITCH`` write is answered at once. The partition then reads the chosen
 set from the coefficient SRAM into a shadow bank, one word a cycle, and
-attaches the set to the next valid symbol that enters the partition. That
-symbol and every later one are decided with the new set, and every earlier one
-with the old set. ``SET_STATUS`` shows the new index from the moment the set is
-attached, and the pending bit stays 1 from the write until the first symbol of
-the new set has passed the last lane. The set layout is given in `Feedback set
-layout`_, and what a set changes in the decisions is defined in the
-specification, section Feedback sets.
+attaches the set to the next valid symbol that enters the partition once the
+bank is full (see `Response times`_). The first valid symbol to enter after
+that bound is therefore the first of the new set, unless an earlier one has
+already taken it. That symbol and every later one are decided with the new set,
+and every earlier one with the old set. ``SET_STATUS`` shows the new index from
+the moment the set is attached, and the pending bit stays 1 from the write
+until the first symbol of the new set has passed the last lane. The set layout
+is given in `Feedback set layout`_, and what a set changes in the decisions is
+defined in the specification, section Feedback sets.
 
 Coefficient SRAM access
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,16 +611,18 @@ Words 126 and 127 belong to no set and can be used freely.
 Capture
 ~~~~~~~
 
-A ``CAPTURE_START`` write clears the done, idle and no-capture bits and the word
-count, and sets the running bit. The capture then writes the decision vectors
-of the next 256 valid symbols that reach the partition output register to
-capture words 0, 1, 2 and so on, clears the running bit and sets done. Each word
-has the layout of the decision vector. The rise of ``lpi_idle`` ends a running
-capture, which clears the running bit, sets the idle bit and keeps the word
-count. A capture started while the port is in idle stays running and takes the
-first 256 symbols after the wake. A DSP reset ends a capture like any other
-state. Capture words that the latest capture has not written hold older
-contents.
+A ``CAPTURE_START`` write clears the done, idle and no-capture bits and the
+word count, and sets the running bit. The capture then writes the decision
+vectors of the next 256 valid symbols that reach the partition output register
+to capture words 0, 1, 2 and so on, clears the running bit and sets done. Each
+word has the layout of the decision vector. The rise of ``lpi_idle`` ends a
+running capture, which clears the running bit, sets the idle bit and keeps the
+word count. A capture started while the port is in idle stays running and takes
+the first 256 symbols after the wake. A DSP reset ends a capture like any other
+state. The words of a completed capture equal 256 consecutive valid vectors on
+``decP_data``, the first of them being the first valid vector to reach the
+partition output register after the capture unit takes the write. Capture words
+that the latest capture has not written hold older contents.
 
 Top address map
 ---------------
@@ -767,32 +771,32 @@ synchronous release. Either domain can be reset while the other runs.
 
 A DSP reset (``dsp_rst_n`` low) affects the datapath, the partitions, the idle
 sequencers, the monitor, the fabric and the DSP half of the crossing. All their
-registers are in reset within four ``dsp_clk`` cycles of the pin falling. Symbols
-inside the pipeline are lost, and vectors that leave before the reset takes
-hold are correct. While the DSP domain is in reset, ``decP_valid`` and
+registers are in reset within four ``dsp_clk`` cycles of the pin falling.
+Symbols inside the pipeline are lost, and vectors that leave before the reset
+takes hold are correct. While the DSP domain is in reset, ``decP_valid`` and
 ``lpi_quiet`` are 0 and ``symP_valid`` and ``lpi_req`` are ignored. After the
 release every port runs with no set active and every history invalid, and every
 register holds its reset value. The SRAMs keep their contents. The management
 domain keeps running. An access that is in flight when the DSP reset comes, or
 that is made while the DSP domain is in reset, is answered with RESET, exactly
-once, unless its answer had already reached the management half. The release
-of the DSP reset takes four or five edges of each clock to pass the
-synchronizers. A symbol sampled at one of the first four ``dsp_clk`` edges after
-``dsp_rst_n`` rises is dropped, and every symbol from the sixth edge on is
-taken. An access that reaches the management half of the crossing within four
-``mgmt_clk`` cycles after ``dsp_rst_n`` rises is answered with RESET, and one
-that reaches it from the sixth cycle on is served. In the cycle between, the
-synchronizer decides, and the access is answered exactly once either way.
+once, unless its answer had already reached the management half. The release of
+the DSP reset takes four or five edges of each clock to pass the synchronizers.
+A symbol sampled at one of the first four ``dsp_clk`` edges after ``dsp_rst_n``
+rises is dropped, and every symbol from the sixth edge on is taken. An access
+that reaches the management half of the crossing within four ``mgmt_clk``
+cycles after ``dsp_rst_n`` rises is answered with RESET, and one that reaches
+it from the sixth cycle on is served. In the cycle between, the synchronizer
+decides, and the access is answered exactly once either way.
 
 A management reset (``mgmt_rst_n`` low) resets the packet engine and the
 management half of the crossing. A packet being received or executed is
 abandoned without a response, and a response being sent is cut off.
-``cfg_tx_valid`` and ``cfg_rx_ready`` are 0 during the reset. The DSP half of the
-crossing is not reset by it. After the release, ``cfg_rx_ready`` stays 0 until
-any access still in flight at the DSP half has finished and its answer has been
-dropped. No answer to a request from before the reset is ever sent. The
-first word accepted after the release is taken as a header in the normal state.
-The datapath, the idle sequencing and the monitor are unaffected.
+``cfg_tx_valid`` and ``cfg_rx_ready`` are 0 during the reset. The DSP half of
+the crossing is not reset by it. After the release, ``cfg_rx_ready`` stays 0
+until any access still in flight at the DSP half has finished and its answer
+has been dropped. No answer to a request from before the reset is ever sent.
+The first word accepted after the release is taken as a header in the normal
+state. The datapath, the idle sequencing and the monitor are unaffected.
 
 Response times
 --------------
@@ -809,6 +813,8 @@ Response times
      - 40 ``dsp_clk`` cycles
    * - response header after the CRC word, with ``cfg_tx_ready`` high
      - 16 + 32N ``mgmt_clk`` cycles for N accesses
+   * - shadow bank full after the ``SET_SWITCH`` acknowledge
+     - 32 ``dsp_clk`` cycles
    * - ``lpi_quiet[P]`` rise after ``lpi_req[P]`` rise
      - 24 ``dsp_clk`` cycles
    * - ``lpi_quiet[P]`` fall after ``lpi_req[P]`` fall

@@ -177,9 +177,7 @@ from the top input register.
 A symbol captured at edge 1 leaves the top after edge 12, one cycle inside the
 latency limit of 13. Two loops close in one cycle each:
 
-* the select loop, from a decision register through its own select and the
   slicer back to it,
-* the tap-2 loop, from a decision register through the tap-2 product (or the
   next lane's crosstalk product), the carry-save sum and sixteen offset adders
   into the candidate registers.
 
@@ -202,9 +200,9 @@ Valid-low cycles flow down the pipeline as bubbles, and the output valid is the
 input valid delayed by the pipeline. A lane's history shifts only on a valid
 decision. Each operand that reads the history picks its entry by the number of
 valid symbols in the stages between it and the select. A bubble therefore never
-shifts a tap. At the closing stage, for example, tap 2 is the newest history entry
-when the select stage holds a valid symbol and the second newest when it holds a
-bubble. That choice is known a cycle ahead and stays out of the loop.
+shifts a tap. At the closing stage, for example, tap 2 is the newest history
+entry when the select stage holds a valid symbol and the second newest when it
+holds a bubble. That choice is known a cycle ahead and stays out of the loop.
 
 Every history entry has a valid bit. A lane counts the valid decisions since its
 last invalidation, saturating at ``NUM_TAPS``, and entry t is valid when t is at
@@ -342,8 +340,8 @@ A management reset alone clears the packet engine and the management half of
 the crossing, and abandons a packet in progress without a response. The DSP half
 is not reset by it. It finishes an access in flight and raises its acknowledge.
 The reset management half has lowered its request, and the DSP half then
-lowers the acknowledge and the answer is dropped. ``cfg_rx_ready`` stays 0 until the
-synchronized acknowledge and busy both read 0, so an old answer can never be
+lowers the acknowledge and the answer is dropped. ``cfg_rx_ready`` stays 0 until
+the synchronized acknowledge and busy both read 0, so an old answer can never be
 taken for a new request. The datapath, the idle sequencing and the monitor keep
 running.
 
@@ -528,12 +526,12 @@ Scan
 ----
 
 The design has full scan with clock gating. Flops map to ``SDFHx1`` and its
-sizes, whose only output is QN, and every chain inverts. There are 36 chains: four
-per partition and four in the top, on ``scan_in`` and ``scan_out`` bits 4p to
-4p + 3 for partition p and 32 to 35 for the top. A chain never mixes clocks,
+sizes, whose only output is QN, and every chain inverts. There are 36 chains,
+four per partition and four in the top, on ``scan_in`` and ``scan_out`` bits 4p
+to 4p + 3 for partition p and 32 to 35 for the top. A chain never mixes clocks,
 so no lockup latch is needed. In the top, chain 35 holds the ``mgmt_clk`` flops
-and chains 32 to 34 share the ``dsp_clk`` flops evenly. Shift runs at 100 MHz. The reset synchronizer flops and the SRAMs are not
-scanned.
+and chains 32 to 34 share the ``dsp_clk`` flops evenly. Shift runs at 100 MHz.
+The reset synchronizer flops and the SRAMs are not scanned.
 
 The RTL declares the scan ports with the outputs driven low. Flops are swapped
 to scan flops after the floorplan, and the chains are stitched by location after
