@@ -839,10 +839,12 @@ accesses concerned touch separate state and their order is free.
 
    * - Case
      - Outcome
-   * - ``COEF`` read or write while a set is being read into the shadow bank
+   * - ``COEF`` read or high-half write while a set is being read into the
+       shadow bank
      - waits until the set read ends (at most 21 cycles), then is performed and
        answered OK within the partition bound. The shadow bank gets the
-       contents from before the write.
+       contents from before the write. A low-half write only loads the holding
+       register and is answered at once.
    * - ``COEF`` write to a set that is active
      - performed, the working registers keep the committed values until the next
        switch to that set
