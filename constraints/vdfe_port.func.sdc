@@ -1,0 +1,48 @@
+# dsp clock
+create_clock -name dsp_clk -period 1111 [get_ports dsp_clk]
+set_clock_uncertainty -setup 33 [get_clocks dsp_clk]
+set_clock_uncertainty -hold 5 [get_clocks dsp_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAMs ship a typical view alone, so they take twice the derate of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+
+set_max_transition 100 [current_design]
+
+# functional mode
+# scan_en low selects the functional flip-flop inputs and opens the clock gates by their own enables
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival dsp_clk]
+
+# boundary budget
+# Both sides of every partition port are registered, so the top's flip-flop, wires and repeaters get 70% of the
+# period. Inputs arrive 778 ps after the mean clock arrival, and outputs must reach their pins within 333 ps, an
+# output delay of 778 ps.
+set port_inputs [get_ports {rst dp_clk_en lpi_idle hist_clear sym_* cfg_req_*}]
+set_input_delay {*}$outside -max 778 $port_inputs
+set_input_delay {*}$outside -min 0 $port_inputs
+set port_outputs [get_ports {dec_* dp_busy cfg_ack_*}]
+set_output_delay {*}$outside -max 778 $port_outputs
+set_output_delay {*}$outside -min 0 $port_outputs
+
+# scan chains
+# The chains only move data in the shift mode, where their ports are timed. Here the ports are given the clock so
+# that they count as synchronous pins, and their paths are cut.
+set_input_delay {*}$outside -max 555 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 555 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# no chain shifts in the functional mode, as scan_en is held low
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
