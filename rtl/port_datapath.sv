@@ -1,0 +1,267 @@
+module port_datapath
+  import vdfe_pkg::*;
+#(
+  parameter int NUM_TAPS = 6
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic hist_clear,
+
+  input  logic sym_valid,
+  input  logic [SYM_BITS-1:0] sym_data,
+
+  input  logic [SET_BITS-1:0] set_bank,
+  input  logic set_armed,
+  output logic set_tagged,
+  output logic set_done,
+
+  output logic dec_valid,
+  output logic [DEC_BITS-1:0] dec_data,
+  output logic dp_busy,
+  output logic [31:0] symbol_count,
+  output logic [15:0] switch_count
+);
+
+  // stage e holds the symbol that entered the input register e - 2 cycles ago
+  logic [10:2] stage_valid;
+  logic [10:2] stage_tag;
+
+  // set arming
+  logic armed_seen;
+  logic tag_placed;
+  logic load_early;
+  logic tag_enable;
+
+  // Early loads run in the first armed cycle and the tag follows from the second, so the input
+  // stage has the new ordering and lane 0 its new taps when the tagged symbol arrives.
+  assign load_early = set_armed && !armed_seen;
+  assign tag_enable = set_armed && armed_seen && !tag_placed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_seen <= 1'b0;
+      tag_placed <= 1'b0;
+    end else begin
+      armed_seen <= set_armed;
+      tag_placed <= set_armed && (tag_placed || (tag_enable && sym_valid));
+    end
+  end
+
+  // ordering of the input and output stages
+  logic [1:0] input_order [PAIRS];
+  logic [1:0] output_order [PAIRS];
+  logic [1:0] bank_order [PAIRS];
+  logic [PAIRS-1:0] order_change;
+
+  always_comb begin
+    for (int k = 0; k < PAIRS; k++) begin
+      bank_order[k] = set_bank[set_order_offset(k) +: 2];
+      order_change[k] = bank_order[k] != output_order[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < PAIRS; k++)
+        input_order[k] <= 2'(k);
+    end else if (load_early) begin
+      for (int k = 0; k < PAIRS; k++)
+        input_order[k] <= bank_order[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < PAIRS; k++)
+        output_order[k] <= 2'(k);
+    end else if (stage_tag[9]) begin
+      for (int k = 0; k < PAIRS; k++)
+        output_order[k] <= bank_order[k];
+    end
+  end
+
+  // pair permutation
+  logic [SAMPLE_BITS-1:0] entry_sample [PAIRS];
+
+  always_comb begin
+    for (int k = 0; k < PAIRS; k++)
+      entry_sample[k] = sym_data[SAMPLE_BITS*input_order[k] +: SAMPLE_BITS];
+  end
+
+  // symbol valid and tag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      stage_tag <= '0;
+    end else begin
+      stage_valid <= {stage_valid[9:2], sym_valid};
+      stage_tag <= {stage_tag[9:2], sym_valid && tag_enable};
+    end
+  end
+
+  assign set_tagged = stage_tag[2];
+
+  // samples and fresh flags of positions 1 to 3, waiting for their lanes
+  logic [SAMPLE_BITS-1:0] sample_line [1:3][2:7];
+  logic fresh_line [1:3][2:7];
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < PAIRS; k++) begin
+      sample_line[k][2] <= entry_sample[k];
+      fresh_line[k][2] <= tag_enable && order_change[k];
+      for (int e = 3; e <= 2*k + 1; e++) begin
+        sample_line[k][e] <= sample_line[k][e-1];
+        fresh_line[k][e] <= fresh_line[k][e-1];
+      end
+    end
+  end
+
+  // clamped tap count of the bank
+  logic [3:0] bank_count;
+
+  assign bank_count = (set_bank[SET_COUNT_BASE +: SET_COUNT_BITS] > 4'(NUM_TAPS)) ? 4'(NUM_TAPS)
+                      : set_bank[SET_COUNT_BASE +: SET_COUNT_BITS];
+
+  // lanes
+  logic [3:0] lane_decision [PAIRS];
+  logic [SAMPLE_BITS-1:0] lane_residual [PAIRS];
+  logic [3:0] cross_decision [PAIRS];
+  logic [2:0] cross_ones [PAIRS];
+
+  // decisions and residuals on their way to the output register, by edge
+  logic [3:0] decision_line [PAIRS][5:10];
+  logic [SAMPLE_BITS-1:0] residual_line [PAIRS][5:10];
+
+  for (genvar k = 0; k < PAIRS; k++) begin : g_lane
+    logic [SAMPLE_BITS-1:0] sample;
+    logic fresh;
+    logic [7:0] far_decisions;
+    logic [COEF_BITS*2-1:0] bank_far;
+    logic [COEF_BITS-1:0] bank_near;
+    logic [3:0] near_decision;
+    logic [2:0] near_ones;
+    logic partial_load;
+    logic closing_load;
+
+    if (k == 0) begin : g_first
+      assign sample = entry_sample[0];
+      assign fresh = tag_enable && order_change[0];
+      assign partial_load = load_early;
+      assign closing_load = tag_enable;
+    end else begin : g_later
+      assign sample = sample_line[k][2*k+1];
+      assign fresh = fresh_line[k][2*k+1];
+      assign partial_load = stage_tag[2*k];
+      assign closing_load = stage_tag[2*k+1];
+    end
+
+    if (k == 0) begin : g_no_near
+      assign bank_near = '0;
+      assign near_decision = '0;
+      assign near_ones = '0;
+    end else begin : g_near
+      assign bank_near = set_bank[set_matrix_offset(k, k-1) +: COEF_BITS];
+      assign near_decision = cross_decision[k-1];
+      assign near_ones = cross_ones[k-1];
+    end
+
+    if (k == 2) begin : g_far_one
+      assign bank_far = {{COEF_BITS{1'b0}}, set_bank[set_matrix_offset(2, 0) +: COEF_BITS]};
+      assign far_decisions = {4'd0, decision_line[0][5]};
+    end else if (k == 3) begin : g_far_two
+      assign bank_far = {set_bank[set_matrix_offset(3, 1) +: COEF_BITS],
+                         set_bank[set_matrix_offset(3, 0) +: COEF_BITS]};
+      assign far_decisions = {decision_line[1][7], decision_line[0][7]};
+    end else begin : g_no_far
+      assign bank_far = '0;
+      assign far_decisions = '0;
+    end
+
+    port_lane #(
+      .NUM_TAPS(NUM_TAPS)
+    ) u_lane (
+      .clk(clk),
+      .rst(rst),
+      .hist_clear(hist_clear),
+      .entry_sample(sample),
+      .entry_fresh(fresh),
+      .far_decisions(far_decisions),
+      .partial_valid(stage_valid[2*k+2]),
+      .candidate_valid(stage_valid[2*k+3]),
+      .partial_load(partial_load),
+      .closing_load(closing_load),
+      .bank_count(bank_count),
+      .bank_taps(set_bank[set_tap_offset(k, 2) +: COEF_BITS*(NUM_TAPS-1)]),
+      .bank_mult(set_bank[set_mult_offset(k, 0) +: COEF_BITS*16]),
+      .bank_near(bank_near),
+      .bank_far(bank_far),
+      .near_decision(near_decision),
+      .near_ones(near_ones),
+      .cross_decision(cross_decision[k]),
+      .cross_ones(cross_ones[k]),
+      .decision(lane_decision[k]),
+      .residual(lane_residual[k])
+    );
+
+    if (k < PAIRS - 1) begin : g_delay
+      always_ff @(posedge clk) begin
+        decision_line[k][2*k+5] <= lane_decision[k];
+        residual_line[k][2*k+5] <= lane_residual[k];
+        for (int e = 2*k + 6; e <= 10; e++) begin
+          decision_line[k][e] <= decision_line[k][e-1];
+          residual_line[k][e] <= residual_line[k][e-1];
+        end
+      end
+    end else begin : g_last
+      assign decision_line[k][10] = lane_decision[k];
+      assign residual_line[k][10] = lane_residual[k];
+    end
+  end
+
+  // un-permute into the output register
+  logic [DEC_BITS-1:0] output_next;
+
+  always_comb begin
+    output_next = '0;
+    for (int p = 0; p < PAIRS; p++)
+      for (int k = 0; k < PAIRS; k++)
+        if (output_order[k] == 2'(p)) begin
+          output_next[DECISION_BITS*p +: DECISION_BITS] = decision_line[k][10];
+          output_next[DEC_RESIDUAL_BASE + SAMPLE_BITS*p +: SAMPLE_BITS] = residual_line[k][10];
+        end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_valid <= 1'b0;
+      dec_data <= '0;
+      set_done <= 1'b0;
+    end else begin
+      dec_valid <= stage_valid[10];
+      set_done <= stage_tag[10];
+      if (stage_valid[10])
+        dec_data <= output_next;
+    end
+  end
+
+  // busy covers the input register through the output register
+  always_ff @(posedge clk) begin
+    if (rst)
+      dp_busy <= 1'b0;
+    else
+      dp_busy <= sym_valid || (|stage_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_count <= '0;
+      switch_count <= '0;
+    end else begin
+      if (stage_valid[2])
+        symbol_count <= symbol_count + 32'd1;
+      if (stage_tag[2])
+        switch_count <= symbol_count[15:0];
+    end
+  end
+
+endmodule
