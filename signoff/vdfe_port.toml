@@ -1,0 +1,93 @@
+include = "signoff/vdfe_port.limits.toml"
+design = "designs/vdfe_port.json"
+
+[files]
+synth = "build/vdfe_port/1_synth.v"
+def = "build/vdfe_port/final.def"
+gds = "build/vdfe_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdfe_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdfe_port.shift.sdc"]
+
+# Both sides of every partition port are registered, so the top's wires get 70% of the dsp_clk period: inputs
+# arrive at 778 ps after the mean clock arrival and outputs must leave within 333 ps.
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "dp_clk_en"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "lpi_idle"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "hist_clear"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "cfg_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "dp_busy"
+modes = ["func"]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "cfg_ack_*"
+modes = ["func"]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,44 @@
+include = "signoff/vdfe_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vdfe_top/1_synth.v"
+def = "build/vdfe_top/final.def"
+gds = "build/vdfe_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdfe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdfe_top.shift.sdc"]
+
+[[macro]]
+name = "vdfe_port"
+lef = "build/vdfe_port/vdfe_port.lef"
+gds = "build/vdfe_port/final.gds"
+lib = { slow = "build/vdfe_port/vdfe_port_slow.lib", typical = "build/vdfe_port/vdfe_port_typical.lib", fast = "build/vdfe_port/vdfe_port_fast.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted at once and released through a synchronizer on each clock that they reset"
+
+[power]
+workload = "test=workload"
