@@ -40,5 +40,16 @@ from = ["dsp_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted at once and released through a synchronizer on each clock that they reset"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc_mgmt.req", "u_cfg_cdc_dsp.busy", "u_cfg_cdc_dsp.ack"]
+reason = "four-phase handshake levels, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc_mgmt.req_target", "u_cfg_cdc_mgmt.req_write", "u_cfg_cdc_mgmt.req_addr",
+        "u_cfg_cdc_mgmt.req_wdata", "u_cfg_cdc_dsp.ack_status", "u_cfg_cdc_dsp.ack_rdata"]
+reason = "request fields are held while req is up and response fields while ack is up; each side takes them only after its synchronized copy of that level rises"
+
 [power]
 workload = "test=workload"
