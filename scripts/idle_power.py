@@ -181,7 +181,10 @@ def main():
     folder = pathlib.Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     try:
-        for path in [arguments.log, arguments.vcd, arguments.sdc] + arguments.netlist + arguments.liberty:
+        parasitics = [entry.partition("=")[2] for entry in arguments.spef_path]
+        if arguments.spef:
+            parasitics.append(arguments.spef)
+        for path in [arguments.log, arguments.vcd, arguments.sdc] + arguments.netlist + arguments.liberty + parasitics:
             if not pathlib.Path(path).is_file():
                 raise PowerError(f"{path} does not exist")
         windows = read_windows(arguments.log)

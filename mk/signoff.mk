@@ -1,0 +1,36 @@
+SIGNOFF_CI := build/signoff_ci
+
+# testbench on the RTL
+bench:
+	signoff run signoff/vdfe_top.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_CI)/bench
+	python3 scripts/bench_figures.py $(SIGNOFF_CI)/bench/bench
+
+mutants:
+	signoff run signoff/vdfe_top.toml --only mutants -j $(THREADS) --out $(SIGNOFF_CI)/mutants
+
+coverage:
+	signoff run signoff/vdfe_top.toml --only coverage -j $(THREADS) --out $(SIGNOFF_CI)/coverage
+
+# constraints and taps before routing
+early-port: build/vdfe_port/6_stitch.odb
+	signoff run signoff/vdfe_port.toml --early build/vdfe_port/6_stitch.def -j $(THREADS) --out $(SIGNOFF_CI)/early_port
+
+early-top: build/vdfe_top/1_synth.v
+	signoff run signoff/vdfe_top.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/early_top
+
+# figures that sign-off does not measure
+slvt-share: build/vdfe_top/final.def build/vdfe_port/final.def
+	python3 scripts/slvt_share.py build/vdfe_top/final.def --block vdfe_port=build/vdfe_port/final.def
+
+# power of the flat design in the workload's two windows, from the sign-off runs of both levels
+IDLE_POWER := build/idle_power
+idle-power: $(IDLE_POWER)/workload.log $(IDLE_POWER)/workload.vcd
+	python3 scripts/idle_power.py --log $(IDLE_POWER)/workload.log --vcd $(IDLE_POWER)/workload.vcd \
+	  --netlist build/signoff/vdfe_port/layout/final.v --netlist build/signoff/vdfe_top/layout/final.v \
+	  $(foreach library,$(wildcard $(NLDM)/asap7sc7p5t_*_LVT_TT_* $(NLDM)/asap7sc7p5t_*_SLVT_TT_*) \
+	    $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeram_256x64.lib,--liberty $(library)) \
+	  --sdc constraints/vdfe_top.func.sdc --spef $(wildcard build/signoff/vdfe_top/parasitics/*TT*.spef) \
+	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(wildcard build/signoff/vdfe_port/parasitics/*TT*.spef)) \
+	  --out $(IDLE_POWER)
+
+.PHONY: bench mutants coverage early-port early-top slvt-share idle-power
