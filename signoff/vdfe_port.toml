@@ -91,3 +91,5 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 
 [power]
 workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"

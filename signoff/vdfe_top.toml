@@ -53,3 +53,7 @@ reason = "request fields are held while req is up and response fields while ack 
 
 [power]
 workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+# sources: every M7 strap where the chip grid's M8 straps cross it, 20 um apart, written once the top floorplan
+# places the M7 straps
