@@ -3,6 +3,7 @@ module set_ctrl
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic                start,
   input  logic [2:0]          start_index,
@@ -20,41 +21,44 @@ module set_ctrl
   input  logic                set_done
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    READ,
-    ARMED,
-    COMMIT
-  } state_t;
-
-  state_t state;
+  logic loading;
+  logic committing;
+  logic last_fill;
   logic [2:0] target;
   logic [4:0] issued;
   logic fill_valid;
-  logic [4:0] fill_word;
+  logic bank_clk;
 
   // switch sequence
+  // each phase has a register of its own, so set_armed leaves a flop straight
+  // into the datapath's load selects
+  assign last_fill = fill_valid && issued == 5'(SET_WORDS);
+
   always_ff @(posedge clk)
     if (rst)
-      state <= IDLE;
-    else
-      case (state)
-        IDLE:
-          if (start)
-            state <= READ;
-        READ:
-          if (fill_valid && fill_word == 5'(SET_WORDS - 1))
-            state <= ARMED;
-        ARMED:
-          if (set_tagged)
-            state <= COMMIT;
-        COMMIT:
-          if (set_done)
-            state <= IDLE;
-      endcase
+      loading <= 1'b0;
+    else if (start)
+      loading <= 1'b1;
+    else if (last_fill)
+      loading <= 1'b0;
 
-  assign pending = state != IDLE;
-  assign set_armed = state == ARMED;
+  always_ff @(posedge clk)
+    if (rst)
+      set_armed <= 1'b0;
+    else if (last_fill)
+      set_armed <= 1'b1;
+    else if (set_tagged)
+      set_armed <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      committing <= 1'b0;
+    else if (set_armed && set_tagged)
+      committing <= 1'b1;
+    else if (set_done)
+      committing <= 1'b0;
+
+  assign pending = loading || set_armed || committing;
 
   always_ff @(posedge clk)
     if (rst)
@@ -63,36 +67,36 @@ module set_ctrl
       active_set <= target;
 
   // word reads
-  assign mem_read = state == READ && issued != 5'(SET_WORDS);
+  // the set is read from its last word down, so that the words shift into the
+  // bank from the bottom and the short top word is the first one read
+  assign mem_read = loading && issued != 5'(SET_WORDS);
   assign reading = mem_read;
 
   always_ff @(posedge clk)
     if (start) begin
       target <= start_index;
-      mem_address <= 7'(start_index * SET_WORDS);
+      mem_address <= 7'(start_index * SET_WORDS + SET_WORDS - 1);
       issued <= '0;
     end else if (mem_read) begin
-      mem_address <= mem_address + 7'd1;
+      mem_address <= mem_address - 7'd1;
       issued <= issued + 5'd1;
     end
 
-  // shadow bank fill
+  // shadow bank
   always_ff @(posedge clk)
     if (rst)
       fill_valid <= 1'b0;
     else
       fill_valid <= mem_read;
 
-  always_ff @(posedge clk)
-    fill_word <= issued;
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
 
-  for (genvar word = 0; word < SET_WORDS; word++) begin : g_word
-    localparam int LOW = MEMORY_BITS * word;
-    localparam int WIDTH = SET_BITS - LOW < MEMORY_BITS ? SET_BITS - LOW : MEMORY_BITS;
-
-    always_ff @(posedge clk)
-      if (fill_valid && fill_word == 5'(word))
-        set_bank[LOW +: WIDTH] <= mem_data[WIDTH-1:0];
-  end
+  always_ff @(posedge bank_clk)
+    set_bank <= {set_bank[SET_BITS-MEMORY_BITS-1:0], mem_data};
 
 endmodule
