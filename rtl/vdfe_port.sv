@@ -28,6 +28,8 @@ module vdfe_port
   output logic [3:0]  scan_out
 );
 
+  logic datapath_rst;
+  logic config_rst;
   logic datapath_clk;
   logic config_clk;
   logic config_busy;
@@ -68,11 +70,22 @@ module vdfe_port
   logic [63:0] coef_write_data;
   logic [63:0] coef_read_data;
 
+  // reset registers
+  // rst is retimed here on the free clock, one copy for each gated domain, so
+  // that its fan-out trees start from a flop and get a whole cycle
+  always_ff @(posedge dsp_clk) begin
+    datapath_rst <= rst;
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    config_rst <= rst;
+  end
+
   // clock gates
   // the request strobe and the reset open the configuration gate in their own
   // cycle, because the registers that take them sit behind it
   assign config_busy = regs_active || set_pending || capture_running;
-  assign config_enable = rst || cfg_req_valid || config_busy;
+  assign config_enable = config_rst || cfg_req_valid || config_busy;
 
   clock_gate u_datapath_gate (
     .clk         (dsp_clk),
@@ -93,7 +106,7 @@ module vdfe_port
     .NUM_TAPS (NUM_TAPS)
   ) u_datapath (
     .clk          (datapath_clk),
-    .rst          (rst),
+    .rst          (datapath_rst),
     .hist_clear   (hist_clear),
     .sym_valid    (sym_valid),
     .sym_data     (sym_data),
@@ -113,7 +126,7 @@ module vdfe_port
     .NUM_TAPS (NUM_TAPS)
   ) u_regs (
     .clk                      (config_clk),
-    .rst                      (rst),
+    .rst                      (config_rst),
     .cfg_req_valid            (cfg_req_valid),
     .cfg_req_write            (cfg_req_write),
     .cfg_req_addr             (cfg_req_addr),
@@ -150,7 +163,7 @@ module vdfe_port
   // set switch
   set_ctrl u_set (
     .clk         (config_clk),
-    .rst         (rst),
+    .rst         (config_rst),
     .scan_en     (scan_en),
     .start       (set_start),
     .start_index (set_index),
@@ -169,7 +182,7 @@ module vdfe_port
   // capture
   capture_ctrl u_capture (
     .clk              (config_clk),
-    .rst              (rst),
+    .rst              (config_rst),
     .start            (capture_start),
     .lpi_idle         (lpi_idle),
     .dec_valid        (dec_valid),
