@@ -1,0 +1,22 @@
+THREADS ?= 4
+
+# synthesis
+synthesize = gatesyn tools/synth.tcl > $(@D)/1_synth.log 2>&1 \
+  || { tail -20 $(@D)/1_synth.log; exit 1; }
+
+# layout stages: laypnr runs the OpenROAD scripts of flow/
+layout = FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(if $(3),FLOW_DEF=$(3)) $(if $(4),FLOW_NETLIST=$(4)) \
+  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(basename $@).log 2>&1 \
+  || { tail -20 $(basename $@).log; exit 1; }
+
+# equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs below
+define prove
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN) $(foreach library,$(LIBERTY),--lib $(library)) --remove-port scan_out \
+	  -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	cp -r $(2) $(1)/in/stages
+	python3 tools/eqcheck_job.py --design $(DESIGN) --netlist $(3) --folder $(1) \
+	  --clocks $(4) --constants $(5) --threads $(THREADS) $(LIBERTY)
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+endef
