@@ -1,0 +1,6 @@
+source flow/common.tcl
+open_stage
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+save_stage
