@@ -126,55 +126,70 @@ module port_datapath
   logic [3:0] lane_decision [PAIRS];
   logic [SAMPLE_BITS-1:0] lane_residual [PAIRS];
   logic [3:0] cross_decision [PAIRS];
-  logic [2:0] cross_ones [PAIRS];
 
   // decisions and residuals on their way to the output register, by edge
   logic [3:0] decision_line [PAIRS][5:10];
   logic [SAMPLE_BITS-1:0] residual_line [PAIRS][5:10];
 
   for (genvar k = 0; k < PAIRS; k++) begin : g_lane
-    logic [SAMPLE_BITS-1:0] sample;
+    logic [SUM_BITS-1:0] base;
     logic fresh;
-    logic [7:0] far_decisions;
-    logic [COEF_BITS*2-1:0] bank_far;
-    logic [COEF_BITS-1:0] bank_near;
+    logic [COEF_BITS-1:0] near_coef;
     logic [3:0] near_decision;
-    logic [2:0] near_ones;
     logic partial_load;
     logic closing_load;
 
     if (k == 0) begin : g_first
-      assign sample = entry_sample[0];
       assign fresh = tag_enable && order_change[0];
       assign partial_load = load_early;
       assign closing_load = tag_enable;
     end else begin : g_later
-      assign sample = sample_line[k][2*k+1];
       assign fresh = fresh_line[k][2*k+1];
       assign partial_load = stage_tag[2*k];
       assign closing_load = stage_tag[2*k+1];
     end
 
-    if (k == 0) begin : g_no_near
-      assign bank_near = '0;
-      assign near_decision = '0;
-      assign near_ones = '0;
-    end else begin : g_near
-      assign bank_near = set_bank[set_matrix_offset(k, k-1) +: COEF_BITS];
-      assign near_decision = cross_decision[k-1];
-      assign near_ones = cross_ones[k-1];
+    // cross terms of positions k-2 and earlier join the sample before the lane
+    if (k == 0) begin : g_input
+      assign base = SUM_BITS'(signed'(entry_sample[0]));
+    end else if (k == 1) begin : g_no_far
+      assign base = SUM_BITS'(signed'(sample_line[1][3]));
+    end else begin : g_far
+      logic [COEF_BITS-1:0] far_work [k-1];
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          for (int j = 0; j < k - 1; j++)
+            far_work[j] <= '0;
+        end else if (partial_load) begin
+          for (int j = 0; j < k - 1; j++)
+            far_work[j] <= set_bank[set_matrix_offset(k, j) +: COEF_BITS];
+        end
+      end
+
+      always_comb begin
+        base = SUM_BITS'(signed'(sample_line[k][2*k+1]));
+        for (int j = 0; j < k - 1; j++)
+          base = base + minus_product(far_work[j], decision_line[j][2*k+1]);
+      end
     end
 
-    if (k == 2) begin : g_far_one
-      assign bank_far = {{COEF_BITS{1'b0}}, set_bank[set_matrix_offset(2, 0) +: COEF_BITS]};
-      assign far_decisions = {4'd0, decision_line[0][5]};
-    end else if (k == 3) begin : g_far_two
-      assign bank_far = {set_bank[set_matrix_offset(3, 1) +: COEF_BITS],
-                         set_bank[set_matrix_offset(3, 0) +: COEF_BITS]};
-      assign far_decisions = {decision_line[1][7], decision_line[0][7]};
-    end else begin : g_no_far
-      assign bank_far = '0;
-      assign far_decisions = '0;
+    // cross term of position k-1 closes in the lane
+    if (k == 0) begin : g_no_near
+      assign near_coef = '0;
+      assign near_decision = '0;
+    end else begin : g_near
+      logic [COEF_BITS-1:0] near_work;
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          near_work <= '0;
+        else if (closing_load)
+          near_work <= set_bank[set_matrix_offset(k, k-1) +: COEF_BITS];
+      end
+
+      assign near_coef = near_work;
+      assign near_decision = cross_decision[k-1];
     end
 
     port_lane #(
@@ -183,9 +198,8 @@ module port_datapath
       .clk(clk),
       .rst(rst),
       .hist_clear(hist_clear),
-      .entry_sample(sample),
+      .entry_base(base),
       .entry_fresh(fresh),
-      .far_decisions(far_decisions),
       .partial_valid(stage_valid[2*k+2]),
       .candidate_valid(stage_valid[2*k+3]),
       .partial_load(partial_load),
@@ -193,12 +207,9 @@ module port_datapath
       .bank_count(bank_count),
       .bank_taps(set_bank[set_tap_offset(k, 2) +: COEF_BITS*(NUM_TAPS-1)]),
       .bank_mult(set_bank[set_mult_offset(k, 0) +: COEF_BITS*16]),
-      .bank_near(bank_near),
-      .bank_far(bank_far),
+      .near_coef(near_coef),
       .near_decision(near_decision),
-      .near_ones(near_ones),
       .cross_decision(cross_decision[k]),
-      .cross_ones(cross_ones[k]),
       .decision(lane_decision[k]),
       .residual(lane_residual[k])
     );

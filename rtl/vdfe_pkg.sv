@@ -49,6 +49,24 @@ package vdfe_pkg;
 
   localparam logic [2:0] SET_NONE = 3'd7;
 
+  // decision products
+  // Row i is C >>> (5 - i), inverted where decision bit i is 1. The four rows and the count of ones in
+  // the decision add up to minus prod(C, v), so a product needs neither a multiplier nor a negation.
+  function automatic logic [SUM_BITS-1:0] product_row(logic [COEF_BITS-1:0] coef, logic [3:0] decision,
+                                                      int step);
+    logic signed [SUM_BITS-1:0] wide;
+    logic [SUM_BITS-1:0] scaled;
+    wide = SUM_BITS'(signed'(coef));
+    scaled = wide >>> (5 - step);
+    return scaled ^ {SUM_BITS{decision[step]}};
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] minus_product(logic [COEF_BITS-1:0] coef, logic [3:0] decision);
+    return product_row(coef, decision, 0) + product_row(coef, decision, 1) + product_row(coef, decision, 2)
+           + product_row(coef, decision, 3) + SUM_BITS'(decision[0]) + SUM_BITS'(decision[1])
+           + SUM_BITS'(decision[2]) + SUM_BITS'(decision[3]);
+  endfunction
+
   // status codes
   localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_BUSY = 3'd1;
