@@ -27,24 +27,18 @@ module port_datapath
   logic [10:2] stage_tag;
 
   // set arming
-  logic armed_seen;
+  // While armed, the input stage and the partial stage of lane 0 read the bank directly, because
+  // the tagged symbol passes them in the cycle in which it enters.
   logic tag_placed;
-  logic load_early;
   logic tag_enable;
 
-  // Early loads run in the first armed cycle and the tag follows from the second, so the input
-  // stage has the new ordering and lane 0 its new taps when the tagged symbol arrives.
-  assign load_early = set_armed && !armed_seen;
-  assign tag_enable = set_armed && armed_seen && !tag_placed;
+  assign tag_enable = set_armed && !tag_placed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      armed_seen <= 1'b0;
+    if (rst)
       tag_placed <= 1'b0;
-    end else begin
-      armed_seen <= set_armed;
-      tag_placed <= set_armed && (tag_placed || (tag_enable && sym_valid));
-    end
+    else
+      tag_placed <= set_armed && (tag_placed || sym_valid);
   end
 
   // ordering of the input and output stages
@@ -64,7 +58,7 @@ module port_datapath
     if (rst) begin
       for (int k = 0; k < PAIRS; k++)
         input_order[k] <= 2'(k);
-    end else if (load_early) begin
+    end else if (tag_enable) begin
       for (int k = 0; k < PAIRS; k++)
         input_order[k] <= bank_order[k];
     end
@@ -81,11 +75,14 @@ module port_datapath
   end
 
   // pair permutation
+  logic [1:0] entry_order [PAIRS];
   logic [SAMPLE_BITS-1:0] entry_sample [PAIRS];
 
   always_comb begin
-    for (int k = 0; k < PAIRS; k++)
-      entry_sample[k] = sym_data[SAMPLE_BITS*input_order[k] +: SAMPLE_BITS];
+    for (int k = 0; k < PAIRS; k++) begin
+      entry_order[k] = tag_enable ? bank_order[k] : input_order[k];
+      entry_sample[k] = sym_data[SAMPLE_BITS*entry_order[k] +: SAMPLE_BITS];
+    end
   end
 
   // symbol valid and tag
@@ -132,28 +129,33 @@ module port_datapath
   logic [SAMPLE_BITS-1:0] residual_line [PAIRS][5:10];
 
   for (genvar k = 0; k < PAIRS; k++) begin : g_lane
-    logic [SUM_BITS-1:0] base;
+    localparam int BASE_BITS = k < 2 ? SAMPLE_BITS : SUM_BITS;
+
+    logic [BASE_BITS-1:0] base;
     logic fresh;
     logic [COEF_BITS-1:0] near_coef;
     logic [3:0] near_decision;
+    logic partial_direct;
     logic partial_load;
     logic closing_load;
 
     if (k == 0) begin : g_first
       assign fresh = tag_enable && order_change[0];
-      assign partial_load = load_early;
+      assign partial_direct = tag_enable;
+      assign partial_load = tag_enable;
       assign closing_load = tag_enable;
     end else begin : g_later
       assign fresh = fresh_line[k][2*k+1];
+      assign partial_direct = 1'b0;
       assign partial_load = stage_tag[2*k];
       assign closing_load = stage_tag[2*k+1];
     end
 
     // cross terms of positions k-2 and earlier join the sample before the lane
     if (k == 0) begin : g_input
-      assign base = SUM_BITS'(signed'(entry_sample[0]));
+      assign base = entry_sample[0];
     end else if (k == 1) begin : g_no_far
-      assign base = SUM_BITS'(signed'(sample_line[1][3]));
+      assign base = sample_line[1][3];
     end else begin : g_far
       logic [COEF_BITS-1:0] far_work [k-1];
 
@@ -193,7 +195,8 @@ module port_datapath
     end
 
     port_lane #(
-      .NUM_TAPS(NUM_TAPS)
+      .NUM_TAPS(NUM_TAPS),
+      .BASE_BITS(BASE_BITS)
     ) u_lane (
       .clk(clk),
       .rst(rst),
@@ -202,6 +205,7 @@ module port_datapath
       .entry_fresh(fresh),
       .partial_valid(stage_valid[2*k+2]),
       .candidate_valid(stage_valid[2*k+3]),
+      .partial_direct(partial_direct),
       .partial_load(partial_load),
       .closing_load(closing_load),
       .bank_count(bank_count),

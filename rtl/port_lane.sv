@@ -1,17 +1,19 @@
 module port_lane
   import vdfe_pkg::*;
 #(
-  parameter int NUM_TAPS = 6
+  parameter int NUM_TAPS = 6,
+  parameter int BASE_BITS = SUM_BITS
 ) (
   input  logic clk,
   input  logic rst,
   input  logic hist_clear,
 
-  input  logic [SUM_BITS-1:0] entry_base,
+  input  logic [BASE_BITS-1:0] entry_base,
   input  logic entry_fresh,
   input  logic partial_valid,
   input  logic candidate_valid,
 
+  input  logic partial_direct,
   input  logic partial_load,
   input  logic closing_load,
   input  logic [3:0] bank_count,
@@ -68,6 +70,17 @@ module port_lane
     end
   end
 
+  // the partial stage of lane 0 reads the bank while the tag waits for a symbol
+  logic [COEF_BITS-1:0] taps_used [3:NUM_TAPS];
+  logic [3:0] count_used;
+
+  always_comb begin
+    for (int t = 3; t <= NUM_TAPS; t++)
+      taps_used[t] = partial_direct ? bank_taps[COEF_BITS*(t-2) +: COEF_BITS] : taps_work[t];
+  end
+
+  assign count_used = partial_direct ? bank_count : count_work;
+
   // valid decisions since the history was last invalidated
   logic partial_fresh;
   logic [3:0] history_count;
@@ -111,13 +124,13 @@ module port_lane
     tap_coef = '0;
     for (int t = 3; t <= NUM_TAPS; t++) begin
       tap_decision = history[t - int'(ahead)];
-      tap_coef = (t <= int'(entry_count) && t <= int'(count_work)) ? taps_work[t] : '0;
+      tap_coef = (t <= int'(entry_count) && t <= int'(count_used)) ? taps_used[t] : '0;
       history_sum = history_sum + minus_product(tap_coef, tap_decision);
     end
   end
 
   // partial sum
-  logic [SUM_BITS-1:0] partial_base;
+  logic [BASE_BITS-1:0] partial_base;
   logic [SUM_BITS-1:0] partial_history;
   logic partial_first;
   logic partial_second;
@@ -125,8 +138,8 @@ module port_lane
   always_ff @(posedge clk) begin
     partial_base <= entry_base;
     partial_history <= history_sum;
-    partial_first <= entry_count != 0 && count_work != 0;
-    partial_second <= entry_count >= 2 && count_work >= 2;
+    partial_first <= entry_count != 0 && count_used != 0;
+    partial_second <= entry_count >= 2 && count_used >= 2;
     partial_fresh <= entry_fresh;
   end
 
@@ -156,7 +169,8 @@ module port_lane
 
   assign {first_carry[0], first_sum[0]} = compress(rows[0], rows[1], rows[2], second_decision[0]);
   assign {first_carry[1], first_sum[1]} = compress(rows[3], rows[4], rows[5], second_decision[1]);
-  assign {first_carry[2], first_sum[2]} = compress(rows[6], rows[7], partial_base, second_decision[2]);
+  assign {first_carry[2], first_sum[2]} = compress(rows[6], rows[7], SUM_BITS'(signed'(partial_base)),
+                                                   second_decision[2]);
   assign {second_carry[0], second_sum[0]} = compress(first_sum[0], first_carry[0], first_sum[1],
                                                      second_decision[3]);
   assign {second_carry[1], second_sum[1]} = compress(first_carry[1], first_sum[2], first_carry[2],
