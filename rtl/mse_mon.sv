@@ -1,0 +1,111 @@
+module mse_mon
+  import vdfe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [3:0]  window,
+  input  logic        enable,
+  input  logic        restart,
+  input  logic [7:0]  quiet,
+
+  output logic [4:0]  tap_pair,
+  input  logic        tap_valid,
+  input  logic [11:0] tap_residual,
+
+  input  logic [4:0]  read_pair,
+  output logic [31:0] read_data
+);
+
+  logic [4:0]  pair;
+  logic [4:0]  tap_tag;
+  logic        tap_tag_valid;
+  logic        square_valid;
+  logic [4:0]  square_tag;
+  logic [22:0] square;
+  logic [34:0] sum;
+  logic [11:0] count;
+  logic [11:0] count_last;
+  logic        take;
+  logic        skip;
+  logic        store;
+  logic [4:0]  store_pair;
+  logic [23:0] mean;
+  logic [23:0] result [32];
+  logic [31:0] result_valid;
+
+  assign tap_pair = pair;
+
+  // tag of the tap register
+  // Samples taken before a change of pair or a restart carry a stale tag
+  // and are dropped at the sum.
+  always_ff @(posedge clk)
+    if (rst || restart) begin
+      tap_tag_valid <= 1'b0;
+    end else begin
+      tap_tag_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    tap_tag <= pair;
+
+  // square
+  always_ff @(posedge clk)
+    if (rst || restart)
+      square_valid <= 1'b0;
+    else
+      square_valid <= tap_valid && tap_tag_valid;
+
+  always_ff @(posedge clk) begin
+    square_tag <= tap_tag;
+    square <= 23'(signed'(tap_residual) * signed'(tap_residual));
+  end
+
+  // sum over the window
+  assign count_last = 12'((13'd1 << window) - 13'd1);
+  assign skip = enable && quiet[pair[4:2]];
+  assign take = enable && !skip && square_valid && square_tag == pair;
+
+  always_ff @(posedge clk)
+    if (rst || restart) begin
+      pair <= 5'd0;
+      sum <= 35'd0;
+      count <= 12'd0;
+      store <= 1'b0;
+    end else begin
+      store <= 1'b0;
+      if (store)
+        sum <= 35'd0;
+      if (skip) begin
+        pair <= {pair[4:2] + 3'd1, 2'd0};
+        sum <= 35'd0;
+        count <= 12'd0;
+      end else if (take) begin
+        sum <= sum + 35'(square);
+        count <= count + 12'd1;
+        if (count == count_last) begin
+          store <= 1'b1;
+          store_pair <= pair;
+          pair <= pair + 5'd1;
+          count <= 12'd0;
+        end
+      end
+    end
+
+  // results
+  // Values are not reset, the valid bit masks them until the first store.
+  assign mean = 24'(sum >> window);
+
+  always_ff @(posedge clk)
+    if (store)
+      result[store_pair] <= mean[23:0];
+
+  always_ff @(posedge clk)
+    if (rst)
+      result_valid <= 32'd0;
+    else if (store)
+      result_valid[store_pair] <= 1'b1;
+
+  assign read_data = result_valid[read_pair] ? {1'b1, 7'd0, result[read_pair]} : 32'd0;
+
+endmodule
