@@ -4,9 +4,10 @@ THREADS ?= 4
 synthesize = gatesyn tools/synth.tcl > $(@D)/1_synth.log 2>&1 \
   || { tail -20 $(@D)/1_synth.log; exit 1; }
 
-# layout stages: laypnr runs the OpenROAD scripts of flow/
-layout = FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(if $(3),FLOW_DEF=$(3)) $(if $(4),FLOW_NETLIST=$(4)) \
-  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(basename $@).log 2>&1 \
+# layout stages: laypnr runs the OpenROAD scripts of flow/ through stage.tcl, which names the checks that end them
+# --no-guess stops a stage at a constraint that matches nothing and at anything dropped or taken by default
+layout = FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(if $(3),FLOW_DEF=$(3)) $(if $(4),FLOW_NETLIST=$(4)) \
+  laypnr --no-guess -threads $(THREADS) -no_splash -exit tools/stage.tcl > $(basename $@).log 2>&1 \
   || { tail -20 $(basename $@).log; exit 1; }
 
 # equivalence
