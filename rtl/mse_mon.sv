@@ -23,11 +23,16 @@ module mse_mon
   logic        square_valid;
   logic [4:0]  square_tag;
   logic [22:0] square;
-  logic [34:0] sum;
+  logic [23:0] sum_low;
+  logic [10:0] sum_high;
+  logic        carry;
+  logic [23:0] low_next;
+  logic        low_carry;
   logic [11:0] count;
   logic [11:0] count_last;
   logic        take;
   logic        skip;
+  logic        finish;
   logic        store;
   logic [4:0]  store_pair;
   logic [23:0] mean;
@@ -62,29 +67,41 @@ module mse_mon
   end
 
   // sum over the window
+  // The sum is kept in two parts with the carry between them registered, so
+  // the upper part takes each carry one cycle late and a result is complete
+  // one cycle after its last square. A skip waits until that result is stored.
   assign count_last = 12'((13'd1 << window) - 13'd1);
-  assign skip = enable && quiet[pair[4:2]];
+  assign skip = enable && quiet[pair[4:2]] && !finish && !store;
   assign take = enable && !skip && square_valid && square_tag == pair;
+  assign {low_carry, low_next} = {1'b0, sum_low} + 25'(square);
 
   always_ff @(posedge clk)
     if (rst || restart) begin
       pair <= 5'd0;
-      sum <= 35'd0;
+      sum_low <= 24'd0;
+      sum_high <= 11'd0;
+      carry <= 1'b0;
       count <= 12'd0;
+      finish <= 1'b0;
       store <= 1'b0;
     end else begin
-      store <= 1'b0;
-      if (store)
-        sum <= 35'd0;
+      finish <= 1'b0;
+      store <= finish;
+      carry <= 1'b0;
+      sum_high <= sum_high + 11'(carry);
+      if (store || skip) begin
+        sum_low <= 24'd0;
+        sum_high <= 11'd0;
+      end
       if (skip) begin
         pair <= {pair[4:2] + 3'd1, 2'd0};
-        sum <= 35'd0;
         count <= 12'd0;
       end else if (take) begin
-        sum <= sum + 35'(square);
+        sum_low <= low_next;
+        carry <= low_carry;
         count <= count + 12'd1;
         if (count == count_last) begin
-          store <= 1'b1;
+          finish <= 1'b1;
           store_pair <= pair;
           pair <= pair + 5'd1;
           count <= 12'd0;
@@ -94,7 +111,7 @@ module mse_mon
 
   // results
   // Values are not reset, the valid bit masks them until the first store.
-  assign mean = 24'(sum >> window);
+  assign mean = 24'({sum_high, sum_low} >> window);
 
   always_ff @(posedge clk)
     if (store)

@@ -20,6 +20,8 @@ module sym_retime (
 
     logic        valid;
     logic [47:0] data;
+    logic        partition_rst;
+    logic        drop;
 
     clock_gate u_retime_gate (
       .clk         (dsp_clk),
@@ -38,21 +40,23 @@ module sym_retime (
     always_ff @(posedge retime_clk[p])
       data <= sym_data[p];
 
+    // partition reset stage and drop strobe
+    // These stay on the free-running clock, because a quiet port must still
+    // count drops and take a reset.
+    always_ff @(posedge dsp_clk)
+      partition_rst <= rst;
+
+    always_ff @(posedge dsp_clk)
+      if (rst)
+        drop <= 1'b0;
+      else
+        drop <= sym_valid[p] && closed[p];
+
     assign port_sym_valid[p] = valid;
     assign port_sym_data[p] = data;
+    assign port_rst[p] = partition_rst;
+    assign dropped[p] = drop;
 
   end
-
-  // partition reset stage and drop strobes
-  // These stay on the free-running clock: a quiet port must still count
-  // drops and take a reset.
-  always_ff @(posedge dsp_clk)
-    port_rst <= {8{rst}};
-
-  always_ff @(posedge dsp_clk)
-    if (rst)
-      dropped <= 8'd0;
-    else
-      dropped <= sym_valid & closed;
 
 endmodule
