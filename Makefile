@@ -7,12 +7,14 @@ TOP := build/vdfe_top
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
-LIBERTY := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SEQ_LVT SIMPLE_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT, \
+KIT_LIBERTY := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SEQ_LVT SIMPLE_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT, \
   $(wildcard $(NLDM)/asap7sc7p5t_$(group)_SS_nldm_2*.lib*)) \
   $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeram_256x64.lib
-LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LIBERTY = $(KIT_LIBERTY)
+LEF_FILES = $(KIT_LEF)
 export PLATFORM_DIR LIBERTY LEF_FILES THREADS
 
 # sources
@@ -23,14 +25,22 @@ PORT_RTL := $(call design_files,designs/vdfe_port.json)
 TOP_RTL := $(call design_files,design.json)
 
 # levels
+PORT_SDC ?= constraints/vdfe_port.func.sdc
+TOP_SDC ?= constraints/vdfe_top.func.sdc
+PORT_VIEWS_LEF := $(PORT)/vdfe_port.lef
+PORT_VIEWS_LIB := $(PORT)/vdfe_port_ss.lib
 $(PORT)/%: DESIGN = vdfe_port
 $(PORT)/%: RTL_FILES = $(PORT_RTL)
-$(PORT)/%: SDC = constraints/vdfe_port.func.sdc
+$(PORT)/%: SDC = $(PORT_SDC)
 $(PORT)/%: SETTINGS = flow/vdfe_port.cfg.tcl
+$(PORT)/%: LIBERTY = $(KIT_LIBERTY)
+$(PORT)/%: LEF_FILES = $(KIT_LEF)
 $(TOP)/%: DESIGN = vdfe_top
 $(TOP)/%: RTL_FILES = $(TOP_RTL)
-$(TOP)/%: SDC = constraints/vdfe_top.func.sdc
+$(TOP)/%: SDC = $(TOP_SDC)
 $(TOP)/%: SETTINGS = flow/vdfe_top.cfg.tcl
+$(TOP)/%: LIBERTY = $(KIT_LIBERTY) $(PORT_VIEWS_LIB)
+$(TOP)/%: LEF_FILES = $(KIT_LEF) $(PORT_VIEWS_LEF)
 export DESIGN RTL_FILES SDC SETTINGS
 
 # a stage is redone when the content of its inputs changes: its hash file is rewritten only then
@@ -45,7 +55,7 @@ FORCE:
 
 # synthesis
 # PARAMETERS=NUM_TAPS=8 builds another size without touching the RTL's default
-$(PORT)/1_synth.hash: $(PORT_RTL) tools/synth.tcl constraints/vdfe_port.func.sdc FORCE
+$(PORT)/1_synth.hash: $(PORT_RTL) tools/synth.tcl $(PORT_SDC) FORCE
 	$(call hash,$(PARAMETERS))
 $(PORT)/1_synth.v: $(PORT)/1_synth.hash
 	SYNTH_PARAMETERS='$(PARAMETERS)' SYNTH_BLACKBOXES= SYNTH_STAGES=$(PORT)/1_synth.stages \
@@ -53,37 +63,53 @@ $(PORT)/1_synth.v: $(PORT)/1_synth.hash
 
 # layout stages
 define stages
-$(1)/2_floorplan.hash: $(1)/1_synth.v flow/common.tcl flow/floorplan.tcl flow/$(2).cfg.tcl $(3) FORCE
+$(1)/2_floorplan.hash: $(1)/1_synth.v tools/stage.tcl flow/common.tcl flow/floorplan.tcl flow/$(2).cfg.tcl $(3) FORCE
 	$$(call hash)
 $(1)/2_floorplan.odb: $(1)/2_floorplan.hash
 	$$(call layout,floorplan,$(1)/1_synth.v)
 
-$(1)/3_pdn.hash: $(1)/2_floorplan.odb flow/common.tcl flow/pdn.tcl flow/$(2).cfg.tcl $(3) FORCE
+$(1)/3_pdn.hash: $(1)/2_floorplan.odb tools/stage.tcl flow/common.tcl flow/pdn.tcl flow/$(2).cfg.tcl $(3) FORCE
 	$$(call hash)
 $(1)/3_pdn.odb: $(1)/3_pdn.hash
 	$$(call layout,pdn,$(1)/2_floorplan.odb)
 
-$(1)/4_scan.hash: $(1)/3_pdn.odb flow/common.tcl flow/scan_swap.tcl flow/$(2).cfg.tcl $(3) FORCE
+$(1)/4_scan.hash: $(1)/3_pdn.odb tools/stage.tcl flow/common.tcl flow/scan_swap.tcl flow/$(2).cfg.tcl $(3) FORCE
 	$$(call hash)
 $(1)/4_scan.odb: $(1)/4_scan.hash
 	$$(call layout,scan_swap,$(1)/3_pdn.odb)
 
-$(1)/5_gpl.hash: $(1)/4_scan.odb flow/common.tcl flow/place_global.tcl flow/$(2).cfg.tcl $(3) FORCE
+$(1)/5_gpl.hash: $(1)/4_scan.odb tools/stage.tcl flow/common.tcl flow/place_global.tcl flow/$(2).cfg.tcl $(3) FORCE
 	$$(call hash)
 $(1)/5_gpl.odb: $(1)/5_gpl.hash
 	$$(call layout,place_global,$(1)/4_scan.odb,$(1)/5_gpl.def)
 
-$(1)/6_stitch.hash: $(1)/5_gpl.odb flow/common.tcl flow/scan_stitch.tcl flow/$(2).cfg.tcl $(3) FORCE
+$(1)/6_stitch.hash: $(1)/5_gpl.odb tools/stage.tcl flow/common.tcl flow/scan_stitch.tcl flow/$(2).cfg.tcl $(3) FORCE
 	$$(call hash)
 $(1)/6_stitch.odb: $(1)/6_stitch.hash
 	$$(call layout,scan_stitch,$(1)/5_gpl.odb,$(1)/6_stitch.def,$(1)/6_stitch.v)
 
-$(1)/7_dpl.hash: $(1)/6_stitch.odb flow/common.tcl flow/place_detail.tcl flow/$(2).cfg.tcl $(3) FORCE
+$(1)/7_dpl.hash: $(1)/6_stitch.odb tools/stage.tcl flow/common.tcl flow/place_detail.tcl flow/$(2).cfg.tcl $(3) FORCE
 	$$(call hash)
 $(1)/7_dpl.odb: $(1)/7_dpl.hash
 	$$(call layout,place_detail,$(1)/6_stitch.odb,$(1)/7_dpl.def)
 endef
-$(eval $(call stages,$(PORT),vdfe_port,constraints/vdfe_port.func.sdc))
+$(eval $(call stages,$(PORT),vdfe_port,$(PORT_SDC)))
+
+# partition views for the top, from the placed partition
+$(PORT)/views.hash: $(PORT)/7_dpl.odb tools/stage.tcl flow/common.tcl flow/abstract.tcl flow/timing_view.tcl $(PORT_SDC) FORCE
+	$(call hash)
+$(PORT_VIEWS_LEF): $(PORT)/views.hash
+	$(call layout,abstract,$(PORT)/7_dpl.odb)
+$(PORT_VIEWS_LIB): $(PORT)/views.hash
+	$(call layout,timing_view,$(PORT)/7_dpl.odb)
+
+$(TOP)/1_synth.hash: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB) FORCE
+	$(call hash)
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	SYNTH_PARAMETERS= SYNTH_BLACKBOXES=vdfe_port SYNTH_STAGES=$(TOP)/1_synth.stages \
+	SYNTH_CELLS=$(TOP)/1_synth.cells SYNTH_NETLIST=$@ $(synthesize)
+
+$(eval $(call stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB)))
 
 # equivalence of the netlist that the placement flow leaves
 $(PORT)/eqcheck.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb tools/eqcheck_job.py FORCE
@@ -92,14 +118,19 @@ $(PORT)/eqcheck.pass: $(PORT)/eqcheck.hash
 	$(call prove,$(PORT)/eqcheck,$(PORT)/1_synth.stages,$(PORT)/6_stitch.v,dsp_clk,scan_en=0)
 	touch $@
 
-# floorplan and scan targets
-check-floorplan: $(PORT)/7_dpl.odb
-	python3 scripts/check_floorplan.py --def $(PORT)/7_dpl.def --settings flow/vdfe_port.cfg.tcl $(LEF_FILES)
+# floorplan and scan targets of both levels
+check-floorplan: $(PORT)/7_dpl.odb $(TOP)/7_dpl.odb
+	python3 scripts/check_floorplan.py --def $(PORT)/7_dpl.def --settings flow/vdfe_port.cfg.tcl $(KIT_LEF); \
+	  port=$$?; \
+	  python3 scripts/check_floorplan.py --def $(TOP)/7_dpl.def --settings flow/vdfe_top.cfg.tcl $(KIT_LEF) $(PORT_VIEWS_LEF); \
+	  test $$port -eq 0 -a $$? -eq 0
 
 synth-port: $(PORT)/1_synth.v
 gpl-port: $(PORT)/6_stitch.odb
 place-port: $(PORT)/7_dpl.odb
+synth-top: $(TOP)/1_synth.v
+place-top: $(TOP)/7_dpl.odb
 eqcheck-port: $(PORT)/eqcheck.pass
 ci: bench gpl-port eqcheck-port early-port early-top check-floorplan
 
-.PHONY: synth-port gpl-port place-port eqcheck-port check-floorplan ci
+.PHONY: synth-port gpl-port place-port eqcheck-port synth-top place-top check-floorplan ci

@@ -23,6 +23,45 @@ proc connect_supplies {} {
   global_connect
 }
 
+# the design is refused with an unconstrained or unclocked endpoint, a misplaced macro or a cell off the supplies;
+# the grid itself is checked once the cells stand on its rails
+proc check_stage {} {
+  set report [file rootname $::env(FLOW_OUTPUT)].setup
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  set file [open $report]
+  set found [string trim [read $file]]
+  close $file
+  if {$found ne ""} {
+    error "stage check: constraints leave endpoints open, see $report"
+  }
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        error "stage check: [$inst getName] has [[$term getMTerm] getName] on no supply"
+      }
+    }
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "stage check: macro [$inst getName] is not fixed inside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "stage check: macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+}
+
 proc save_stage {} {
   write_db $::env(FLOW_OUTPUT)
   if {[info exists ::env(FLOW_DEF)]} {

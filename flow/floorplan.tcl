@@ -58,6 +58,35 @@ if {$level eq "partition"} {
     $cell_area $macro_area $core_width $core_height]
 }
 
+# top size
+# the partitions' origins are stepped from the strips and channels, the steps rounded to the nearest grid point
+# so that a channel stays within half a step of its width, and the core closes around them
+proc snap_up {value step} {
+  expr {round(ceil($value / $step - 1e-6)) * $step}
+}
+
+proc snap_nearest {value step} {
+  expr {round($value / $step) * $step}
+}
+
+if {$level eq "top"} {
+  set partition [[lindex [macros] 0] getMaster]
+  set partition_width [expr {[$partition getWidth] / double($dbu)}]
+  set partition_height [expr {[$partition getHeight] / double($dbu)}]
+  set step_x [snap_nearest [expr {$partition_width + $channel_width}] $partition_step_x]
+  set step_y [snap_nearest [expr {$partition_height + $channel_width}] $partition_step_y]
+  set first_x [snap_up [expr {$core_margin + $strip_west}] $partition_step_x]
+  set first_y [snap_up [expr {$core_margin + $strip_south}] $partition_step_y]
+  set core_width [snap_up [expr {$first_x - $core_margin + ($partition_columns - 1) * $step_x \
+    + $partition_width + $strip_east}] [expr {4 * $site_width}]]
+  set core_height [snap_up [expr {$first_y - $core_margin + ($partition_rows - 1) * $step_y \
+    + $partition_height + $channel_width}] [expr {2 * $row_height}]]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um" \
+    $partition_width $partition_height $die_width $die_height]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -90,15 +119,32 @@ if {$level eq "partition"} {
   }
 }
 
+# partition p stands in row p / 2 and column p % 2, row 0 at the north
+if {$level eq "top"} {
+  foreach inst [macros] {
+    if {![regexp {^u_port(\d+)$} [$inst getName] -> port]} {
+      error "floorplan: [$inst getName] is no partition"
+    }
+    set row [expr {$port / $partition_columns}]
+    set column [expr {$port % $partition_columns}]
+    set x [expr {$first_x + $column * $step_x}]
+    set y [expr {$first_y + ($partition_rows - 1 - $row) * $step_y}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # keep-outs
 # a soft blockage keeps the logic out of the strip in front of each SRAM's pin edge during global placement, so
 # that its 140 pins find tracks, and leaves room there for later repair buffers
-foreach inst [macros] {
-  set box [$inst getBBox]
-  set right [expr {[$box xMin] / double($dbu) - $macro_halo}]
-  set bottom [expr {max([$box yMin] / double($dbu) - $macro_halo, $core_bottom)}]
-  set top [expr {min([$box yMax] / double($dbu), $core_top)}]
-  create_blockage -region [list [expr {$right - $pin_edge_blockage_width}] $bottom $right $top] -soft
+if {$level eq "partition"} {
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    set right [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set bottom [expr {max([$box yMin] / double($dbu) - $macro_halo, $core_bottom)}]
+    set top [expr {min([$box yMax] / double($dbu), $core_top)}]
+    create_blockage -region [list [expr {$right - $pin_edge_blockage_width}] $bottom $right $top] -soft
+  }
 }
 
 # pins
@@ -132,7 +178,9 @@ proc place_edge {edge names from to} {
   }
 }
 
-# west and east groups share their edge evenly, from the north down to the lowest macro that stands on that edge
+# west and east groups share their edge evenly, from the north down to the lowest macro that stands on that
+# edge, and at the top down to the south strip, so that each group lies beside its row
+set side_bottom [expr {$level eq "top" ? $first_y : $core_bottom}]
 foreach edge {west east} {
   set groups [set pins_$edge]
   set top $core_top
@@ -144,7 +192,7 @@ foreach edge {west east} {
       set top [expr {min($top, [$box yMin] / double($dbu) - $macro_halo)}]
     }
   }
-  set span [expr {($top - $core_bottom) / [llength $groups]}]
+  set span [expr {($top - $side_bottom) / [llength $groups]}]
   set group_top $top
   foreach group $groups {
     place_edge $edge [lreverse [expand_names $group]] [expr {$group_top - $span}] $group_top
@@ -158,6 +206,49 @@ set centre_half [expr {[llength $centre_names] * $pin_centre_pitch / 2}]
 place_edge south $centre_names [expr {$centre - $centre_half}] [expr {$centre + $centre_half}]
 place_edge south [expand_names $pins_south_west] $core_left [expr {$centre - $centre_half - $pin_centre_pitch}]
 place_edge south [expand_names $pins_south_east] [expr {$centre + $centre_half + $pin_centre_pitch}] $core_right
+
+# strips
+# the registers of each strip are held to it by a region, and their logic follows them
+proc strip_region {name left bottom right top patterns} {
+  global dbu
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $inst_name]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no instance matches the strip $name"
+  }
+  puts "floorplan: strip $name holds $members cells"
+}
+
+if {$level eq "top"} {
+  set west_end [expr {$first_x - $macro_halo}]
+  set east_start [expr {$first_x + ($partition_columns - 1) * $step_x + $partition_width + $macro_halo}]
+  for {set row 0} {$row < $partition_rows} {incr row} {
+    set bottom [expr {$first_y + ($partition_rows - 1 - $row) * $step_y}]
+    set top [expr {$bottom + $partition_height}]
+    set ports {}
+    for {set column 0} {$column < $partition_columns} {incr column} {
+      lappend ports [expr {$row * $partition_columns + $column}]
+    }
+    strip_region west_$row $core_left $bottom $west_end $top \
+      [concat {*}[lmap port $ports {string map [list %p $port] $strip_west_members}]]
+    strip_region east_$row $east_start $bottom $core_right $top \
+      [concat {*}[lmap port $ports {string map [list %p $port] $strip_east_members}]]
+  }
+  strip_region south $core_left $core_bottom $core_right [expr {$first_y - $macro_halo}] $strip_south_members
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

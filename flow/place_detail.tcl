@@ -11,6 +11,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 connect_supplies
+check_stage
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # reports
 estimate_parasitics -placement

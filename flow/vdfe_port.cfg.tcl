@@ -51,6 +51,8 @@ set strap_m6_offset 1.35
 
 # scan
 set scan_chains 4
+set scan_first_port 0
+set scan_clocks {dsp_clk 4}
 set scan_column_width 4.0
 
 # placement

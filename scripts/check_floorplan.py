@@ -73,7 +73,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "class": "", "pins": []}
+                macros[name] = {"size": None, "class": "", "pins": [], "directions": {}}
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and not macros[name]["class"]:
@@ -82,6 +82,9 @@ def read_lef(paths):
                 macros[name]["pins"].append(tuple(float(value) for value in words[1:5]))
             elif name and words[0] == "PIN":
                 macros[name]["in_pin"] = words[1] not in ("VDD", "VSS")
+                pin = words[1]
+            elif name and words[0] == "DIRECTION":
+                macros[name]["directions"][pin] = words[1]
             elif name and words[0] == "END" and len(words) > 1 and words[1] != name:
                 macros[name]["in_pin"] = False
     return macros
@@ -103,11 +106,11 @@ def read_def(path):
     design["rows"] = [(int(x) / scale, int(y) / scale, int(count) * int(step) / scale) for x, y, count, _, step, _ in rows]
     design["site"] = site
 
-    def section(name):
+    def section(name, needed=True):
         match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
-        if not match:
+        if not match and needed:
             raise ValueError("the DEF has no %s section" % name)
-        return match.group(1)
+        return match.group(1) if match else ""
 
     design["components"] = {}
     for words in statements(section("COMPONENTS")):
@@ -134,7 +137,7 @@ def read_def(path):
         design["pins"][words[0]] = pin
 
     design["blockages"] = []
-    for words in statements(section("BLOCKAGES")):
+    for words in statements(section("BLOCKAGES", needed=False)):
         numbers = [int(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
         design["blockages"].append({"soft": "SOFT" in words, "placement": "PLACEMENT" in words, "box": numbers[:4]})
 
@@ -261,11 +264,11 @@ def main():
         boxes = [(pin["placed"][0] + pin["box"][0], pin["placed"][1] + pin["box"][1],
                   pin["placed"][0] + pin["box"][2], pin["placed"][1] + pin["box"][3]) for pin in pins]
         if edge == "west":
-            on_edge = all(box[0] == die_left for box in boxes)
+            on_edge = all(abs(box[0] - die_left) < 1e-6 for box in boxes)
         elif edge == "east":
-            on_edge = all(box[2] == die_right for box in boxes)
+            on_edge = all(abs(box[2] - die_right) < 1e-6 for box in boxes)
         else:
-            on_edge = all(box[1] == die_bottom for box in boxes)
+            on_edge = all(abs(box[1] - die_bottom) < 1e-6 for box in boxes)
         along = [pin["placed"][1] for pin in pins] if edge != "south" else [-pin["placed"][0] for pin in pins]
         ordered = all(a > b for a, b in zip(along, along[1:]))
         check(on_edge and ordered, "%d pins on the %s edge, in order" % (len(pins), edge))
@@ -317,33 +320,60 @@ def main():
                         todo.append(output)
         return found
 
-    chains = int(settings["scan_chains"])
-    check(chains == SCAN_CHAINS, "settings ask for %d chains" % chains)
-    lengths, seen = [], set()
-    for index in range(chains):
-        net = net_of.get(("PIN", "scan_in[%d]" % index))
-        length, inversions, ended = 0, 0, False
-        while net is not None:
-            found = next_stage(net, index)
-            if len(found) != 1 or found[0][0] in seen:
-                break
-            owner, inverted = found[0]
-            inversions += inverted
+    def root_clock(owner, pin="CLK"):
+        for _ in range(64):
+            drivers = [(who, out) for who, out in design["nets"].get(net_of.get((owner, pin)), [])
+                       if who == "PIN" or lef[masters[who]]["directions"].get(out) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None
+            owner, out = drivers[0]
             if owner == "PIN":
-                ended = True
-                break
-            seen.add(owner)
-            length += 1
-            inversions += 1
-            net = net_of.get((owner, "QN"))
-        check(ended, "chain %d runs from scan_in[%d] to scan_out[%d] through %d flops, %s" % (
-            index, index, index, length, "inverting" if inversions % 2 else "not inverting"))
-        lengths.append(length)
+                return out
+            if masters[owner].startswith("ICG"):
+                pin = "CLK"
+            elif re.match(r"(BUF|INV|HB)", masters[owner]):
+                pin = "A"
+            else:
+                return None
+        return None
+
+    chains = int(settings["scan_chains"])
+    first_port = int(settings["scan_first_port"])
+    planned = tcl_list(settings["scan_clocks"])
+    groups = list(zip(planned[0::2], (int(count) for count in planned[1::2])))
+    check(chains == SCAN_CHAINS and sum(count for _, count in groups) == chains,
+          "settings ask for %d chains: %s" % (chains, settings["scan_clocks"]))
+    index, seen = first_port, set()
+    for clock, count in groups:
+        lengths = []
+        for _ in range(count):
+            net = net_of.get(("PIN", "scan_in[%d]" % index))
+            length, inversions, ended, clocks = 0, 0, False, set()
+            while net is not None:
+                found = next_stage(net, index)
+                if len(found) != 1 or found[0][0] in seen:
+                    break
+                owner, inverted = found[0]
+                inversions += inverted
+                if owner == "PIN":
+                    ended = True
+                    break
+                seen.add(owner)
+                clocks.add(root_clock(owner))
+                length += 1
+                inversions += 1
+                net = net_of.get((owner, "QN"))
+            check(ended and clocks == {clock}, "chain %d runs from scan_in[%d] to scan_out[%d] through %d flops on %s, %s" % (
+                index, index, index, length, " ".join(sorted(str(name) for name in clocks)),
+                "inverting" if inversions % 2 else "not inverting"))
+            lengths.append(length)
+            index += 1
+        check(lengths and max(lengths) - min(lengths) <= 1,
+              "%s chains balanced: %s" % (clock, " ".join(map(str, lengths))))
     flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
     plain = [name for name, component in design["components"].items()
              if re.match(r"DFF[HL]Q", component["master"])]
     check(seen == flops and not plain, "all %d flops are scan flops on a chain (%d plain)" % (len(flops), len(plain)))
-    check(lengths and max(lengths) - min(lengths) <= 1, "chains balanced: %s" % " ".join(map(str, lengths)))
 
     print("floorplan check: %s" % ("FAIL, %d items" % len(failures) if failures else "pass"))
     return 1 if failures else 0

@@ -1,0 +1,91 @@
+set level top
+
+# cells
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# floorplan
+# partitions in two columns and four rows, row 0 at the north, with a channel above each row
+set partition_columns 2
+set partition_rows 4
+set channel_width 10.0
+set strip_west 15.0
+set strip_east 15.0
+set strip_south 20.0
+set core_margin 1.08
+set bottom_routing_layer M2
+set top_routing_layer M7
+set macro_halo 1.08
+set tap_distance 25
+# partition origins sit on the M4 and M5 track pitches and on the site and row grid
+set partition_step_x 0.432
+set partition_step_y 2.16
+
+# strips, with %p standing for the port of a row's registers
+set strip_west_members {u_sym_retime.g_port[%p].*}
+set strip_east_members {u_dec_retime.g_port[%p].*}
+set strip_south_members {
+  u_cfg_engine.* u_cfg_cdc_mgmt.* u_cfg_cdc_dsp.* u_cfg_fabric.* u_top_regs.*
+  g_lpi[*].u_lpi_seq.* u_mse_mon.* u_rst_dsp.* u_rst_mgmt.* u_rst_dsp_in_mgmt.*
+}
+
+# pins, north to south on the west and east edges and west to east on the south edge
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {
+  {sym0_valid sym0_data[0:47] sym1_valid sym1_data[0:47]}
+  {sym2_valid sym2_data[0:47] sym3_valid sym3_data[0:47]}
+  {sym4_valid sym4_data[0:47] sym5_valid sym5_data[0:47]}
+  {sym6_valid sym6_data[0:47] sym7_valid sym7_data[0:47]}
+}
+set pins_east {
+  {dec0_valid dec0_data[0:3] dec0_data[16:27] dec0_data[4:7] dec0_data[28:39]
+   dec0_data[8:11] dec0_data[40:51] dec0_data[12:15] dec0_data[52:63]
+   dec1_valid dec1_data[0:3] dec1_data[16:27] dec1_data[4:7] dec1_data[28:39]
+   dec1_data[8:11] dec1_data[40:51] dec1_data[12:15] dec1_data[52:63]}
+  {dec2_valid dec2_data[0:3] dec2_data[16:27] dec2_data[4:7] dec2_data[28:39]
+   dec2_data[8:11] dec2_data[40:51] dec2_data[12:15] dec2_data[52:63]
+   dec3_valid dec3_data[0:3] dec3_data[16:27] dec3_data[4:7] dec3_data[28:39]
+   dec3_data[8:11] dec3_data[40:51] dec3_data[12:15] dec3_data[52:63]}
+  {dec4_valid dec4_data[0:3] dec4_data[16:27] dec4_data[4:7] dec4_data[28:39]
+   dec4_data[8:11] dec4_data[40:51] dec4_data[12:15] dec4_data[52:63]
+   dec5_valid dec5_data[0:3] dec5_data[16:27] dec5_data[4:7] dec5_data[28:39]
+   dec5_data[8:11] dec5_data[40:51] dec5_data[12:15] dec5_data[52:63]}
+  {dec6_valid dec6_data[0:3] dec6_data[16:27] dec6_data[4:7] dec6_data[28:39]
+   dec6_data[8:11] dec6_data[40:51] dec6_data[12:15] dec6_data[52:63]
+   dec7_valid dec7_data[0:3] dec7_data[16:27] dec7_data[4:7] dec7_data[28:39]
+   dec7_data[8:11] dec7_data[40:51] dec7_data[12:15] dec7_data[52:63]}
+}
+set pins_south_west {
+  scan_in[0:35] scan_out[0:35] scan_en scan_mode lpi_req[0:7] lpi_quiet[0:7]
+}
+set pins_south_centre {dsp_rst_n dsp_clk mgmt_clk mgmt_rst_n}
+set pins_south_east {
+  cfg_rx_valid cfg_rx_ready cfg_rx_data[0:31] cfg_tx_valid cfg_tx_ready cfg_tx_data[0:31]
+}
+set pin_centre_pitch 1.0
+
+# power grid
+# the top owns M7 over the partitions and joins their M6 straps from it
+set supply_pin_layer M7
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m5_offset 1.35
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m6_offset 1.35
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_m7_offset 2.7
+
+# scan
+set scan_chains 4
+set scan_first_port 32
+set scan_clocks {dsp_clk 3 mgmt_clk 1}
+set scan_column_width 4.0
+
+# placement
+set place_density 0.6
+set setup_margin 0
