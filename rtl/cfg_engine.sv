@@ -62,6 +62,7 @@ module cfg_engine
   logic [15:0] tx_crc_next;
 
   logic        replaying;
+  logic [31:0] buffered;
   logic [31:0] word;
   logic        word_present;
   logic [7:0]  word_check;
@@ -87,7 +88,16 @@ module cfg_engine
   // Words left in the buffer after an error are parsed again before new
   // words are taken, so the parser reads the buffer until it catches up.
   assign replaying = position != fill;
-  assign word = replaying ? buffer[position] : rx_data;
+
+  // a position past the buffer never occurs and reads 0
+  always_comb begin
+    buffered = '0;
+    for (int i = 0; i < BUFFER_WORDS; i++)
+      if (position == 4'(i))
+        buffered = buffer[i];
+  end
+
+  assign word = replaying ? buffered : rx_data;
   assign word_present = state == RECEIVE && (replaying || (rx_valid && rx_ready));
 
   crc8 u_header_check (

@@ -46,8 +46,13 @@ module cfg_fabric
   // one payload register serves the ports and the top registers, because
   // only the addressed one sees a request strobe
   always_ff @(posedge clk)
-    if (access_valid) begin
+    if (rst)
+      select <= 4'd0;
+    else if (access_valid)
       select <= access_target;
+
+  always_ff @(posedge clk)
+    if (access_valid) begin
       port_req_write <= access_write;
       port_req_addr <= access_addr;
       port_req_wdata <= access_wdata;

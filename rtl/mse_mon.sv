@@ -21,6 +21,13 @@ module mse_mon
   logic [4:0]  tap_tag;
   logic        tap_tag_valid;
   logic        square_valid;
+  logic signed [5:0]  residual_high;
+  logic [5:0]  residual_low;
+  logic        partial_valid;
+  logic [4:0]  partial_tag;
+  logic [10:0] high_square;
+  logic signed [12:0] high_low;
+  logic [11:0] low_square;
   logic [4:0]  square_tag;
   logic [22:0] square;
   logic [23:0] sum_low;
@@ -45,25 +52,39 @@ module mse_mon
   // Samples taken before a change of pair or a restart carry a stale tag
   // and are dropped at the sum.
   always_ff @(posedge clk)
-    if (rst || restart) begin
+    if (rst || restart)
       tap_tag_valid <= 1'b0;
-    end else begin
+    else
       tap_tag_valid <= 1'b1;
-    end
 
   always_ff @(posedge clk)
     tap_tag <= pair;
 
-  // square
+  // square, in two stages
+  // r = 64 high + low with a signed high half and an unsigned low half, so
+  // r^2 = 4096 high^2 + 128 high low + low^2 from three 6-bit products.
+  assign residual_high = tap_residual[11:6];
+  assign residual_low = tap_residual[5:0];
+
   always_ff @(posedge clk)
-    if (rst || restart)
+    if (rst || restart) begin
+      partial_valid <= 1'b0;
       square_valid <= 1'b0;
-    else
-      square_valid <= tap_valid && tap_tag_valid;
+    end else begin
+      partial_valid <= tap_valid && tap_tag_valid;
+      square_valid <= partial_valid;
+    end
 
   always_ff @(posedge clk) begin
-    square_tag <= tap_tag;
-    square <= 23'(signed'(tap_residual) * signed'(tap_residual));
+    partial_tag <= tap_tag;
+    high_square <= 11'(residual_high * residual_high);
+    high_low <= residual_high * signed'({1'b0, residual_low});
+    low_square <= residual_low * residual_low;
+  end
+
+  always_ff @(posedge clk) begin
+    square_tag <= partial_tag;
+    square <= 23'({high_square, 12'd0} + 23'(signed'({high_low, 7'd0})) + 23'(low_square));
   end
 
   // sum over the window
