@@ -22,6 +22,10 @@ early-top: build/vdfe_top/1_synth.v
 slvt-share: build/vdfe_top/final.def build/vdfe_port/final.def
 	python3 scripts/slvt_share.py build/vdfe_top/final.def --block vdfe_port=build/vdfe_port/final.def
 
+# IR feed points of the top, rewritten whenever its power grid moves
+power-sources: build/vdfe_top/7_dpl.odb
+	python3 scripts/power_sources.py build/vdfe_top/7_dpl.def signoff/vdfe_top.sources.toml
+
 # power of the flat design in the workload's two windows, from the sign-off runs of both levels
 IDLE_POWER := build/idle_power
 idle-power: $(IDLE_POWER)/workload.log $(IDLE_POWER)/workload.vcd
@@ -33,4 +37,4 @@ idle-power: $(IDLE_POWER)/workload.log $(IDLE_POWER)/workload.vcd
 	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(wildcard build/signoff/vdfe_port/parasitics/*TT*.spef)) \
 	  --out $(IDLE_POWER)
 
-.PHONY: bench mutants coverage early-port early-top slvt-share idle-power
+.PHONY: bench mutants coverage early-port early-top slvt-share power-sources idle-power

@@ -1,4 +1,4 @@
-include = "signoff/vdfe_top.limits.toml"
+include = ["signoff/vdfe_top.limits.toml", "signoff/vdfe_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -18,7 +18,7 @@ sdc = ["constraints/vdfe_top.shift.sdc"]
 name = "vdfe_port"
 lef = "build/vdfe_port/vdfe_port.lef"
 gds = "build/vdfe_port/final.gds"
-lib = { slow = "build/vdfe_port/vdfe_port_slow.lib", typical = "build/vdfe_port/vdfe_port_typical.lib", fast = "build/vdfe_port/vdfe_port_fast.lib" }
+lib = { slow = "build/vdfe_port/vdfe_port_ss.lib", typical = "build/vdfe_port/vdfe_port_tt.lib", fast = "build/vdfe_port/vdfe_port_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -55,5 +55,3 @@ reason = "request fields are held while req is up and response fields while ack 
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
-# sources: every M7 strap where the chip grid's M8 straps cross it, 20 um apart, written once the top floorplan
-# places the M7 straps
