@@ -37,6 +37,7 @@ module cfg_cdc_mgmt
   logic   ack_sync;
   logic   crossing_idle;
   logic   idle_seen;
+  logic   idle_after_reset;
   logic   take_answer;
   logic   refuse;
 
@@ -109,16 +110,24 @@ module cfg_cdc_mgmt
     end
 
   // idle after reset
-  // Two idle samples in a row are asked for because busy of a request taken
-  // just before the reset can reach the synchronizer one cycle late.
+  // New words are taken during a DSP reset, whose accesses are refused, and
+  // again once the crossing has been seen idle after either reset. Two idle
+  // samples in a row are asked for because busy of a request taken just
+  // before a reset can reach the synchronizer one cycle late. The engine
+  // registers ready, so one word can still be taken in the cycle after a DSP
+  // reset ends, and its accesses then wait for the idle crossing.
   always_ff @(posedge clk)
     if (rst) begin
       idle_seen <= 1'b0;
-      settled <= 1'b0;
+      idle_after_reset <= 1'b0;
     end else begin
       idle_seen <= crossing_idle;
-      if (idle_seen && crossing_idle)
-        settled <= 1'b1;
+      if (dsp_in_reset)
+        idle_after_reset <= 1'b0;
+      else if (idle_seen && crossing_idle)
+        idle_after_reset <= 1'b1;
     end
+
+  assign settled = idle_after_reset || dsp_in_reset;
 
 endmodule
