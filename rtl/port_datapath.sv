@@ -113,12 +113,6 @@ module port_datapath
     end
   end
 
-  // clamped tap count of the bank
-  logic [3:0] bank_count;
-
-  assign bank_count = (set_bank[SET_COUNT_BASE +: SET_COUNT_BITS] > 4'(NUM_TAPS)) ? 4'(NUM_TAPS)
-                      : set_bank[SET_COUNT_BASE +: SET_COUNT_BITS];
-
   // lanes
   logic [3:0] lane_decision [PAIRS];
   logic [SAMPLE_BITS-1:0] lane_residual [PAIRS];
@@ -208,7 +202,7 @@ module port_datapath
       .partial_direct(partial_direct),
       .partial_load(partial_load),
       .closing_load(closing_load),
-      .bank_count(bank_count),
+      .bank_count(set_bank[SET_COUNT_BASE +: SET_COUNT_BITS]),
       .bank_taps(set_bank[set_tap_offset(k, 2) +: COEF_BITS*(NUM_TAPS-1)]),
       .bank_mult(set_bank[set_mult_offset(k, 0) +: COEF_BITS*16]),
       .near_coef(near_coef),

@@ -42,7 +42,14 @@ module port_lane
 
   // working coefficients, partial stage
   logic [COEF_BITS-1:0] taps_work [3:NUM_TAPS];
-  logic [3:0] count_work;
+  logic [NUM_TAPS:1] active_work;
+  logic [NUM_TAPS:1] active_bank;
+
+  // tap t is active when the set's tap count reaches it
+  always_comb begin
+    for (int t = 1; t <= NUM_TAPS; t++)
+      active_bank[t] = int'(bank_count) >= t;
+  end
 
   always_ff @(posedge clk) begin
     if (partial_load) begin
@@ -53,9 +60,9 @@ module port_lane
 
   always_ff @(posedge clk) begin
     if (rst)
-      count_work <= '0;
+      active_work <= '0;
     else if (partial_load)
-      count_work <= bank_count;
+      active_work <= active_bank;
   end
 
   // working coefficients, closing stage
@@ -72,36 +79,38 @@ module port_lane
 
   // the partial stage of lane 0 reads the bank while the tag waits for a symbol
   logic [COEF_BITS-1:0] taps_used [3:NUM_TAPS];
-  logic [3:0] count_used;
+  logic [NUM_TAPS:1] active_used;
 
   always_comb begin
     for (int t = 3; t <= NUM_TAPS; t++)
       taps_used[t] = partial_direct ? bank_taps[COEF_BITS*(t-2) +: COEF_BITS] : taps_work[t];
   end
 
-  assign count_used = partial_direct ? bank_count : count_work;
+  assign active_used = partial_direct ? active_bank : active_work;
 
-  // valid decisions since the history was last invalidated
+  // history validity
+  // Bit t is set when entry t holds a valid decision for the symbol behind the partial register.
   logic partial_fresh;
-  logic [3:0] history_count;
-  logic [3:0] count_ahead;
-  logic [3:0] entry_count;
+  logic [NUM_TAPS:1] history_valid;
+  logic [NUM_TAPS:1] valid_ahead;
+  logic [NUM_TAPS:1] tap_enable;
 
   always_comb begin
-    count_ahead = history_count;
     if (partial_valid && partial_fresh)
-      count_ahead = 4'd1;
-    else if (partial_valid && history_count != 4'(NUM_TAPS))
-      count_ahead = history_count + 4'd1;
+      valid_ahead = NUM_TAPS'(1);
+    else if (partial_valid)
+      valid_ahead = {history_valid[NUM_TAPS-1:1], 1'b1};
+    else
+      valid_ahead = history_valid;
   end
 
-  assign entry_count = entry_fresh ? 4'd0 : count_ahead;
+  assign tap_enable = entry_fresh ? '0 : valid_ahead & active_used;
 
   always_ff @(posedge clk) begin
     if (rst || hist_clear)
-      history_count <= '0;
+      history_valid <= '0;
     else
-      history_count <= count_ahead;
+      history_valid <= valid_ahead;
   end
 
   // decision history, entry 1 is the latest valid decision
@@ -124,7 +133,7 @@ module port_lane
     tap_coef = '0;
     for (int t = 3; t <= NUM_TAPS; t++) begin
       tap_decision = history[t - int'(ahead)];
-      tap_coef = (t <= int'(entry_count) && t <= int'(count_used)) ? taps_used[t] : '0;
+      tap_coef = tap_enable[t] ? taps_used[t] : '0;
       history_sum = history_sum + minus_product(tap_coef, tap_decision);
     end
   end
@@ -138,8 +147,8 @@ module port_lane
   always_ff @(posedge clk) begin
     partial_base <= entry_base;
     partial_history <= history_sum;
-    partial_first <= entry_count != 0 && count_used != 0;
-    partial_second <= entry_count >= 2 && count_used >= 2;
+    partial_first <= tap_enable[1];
+    partial_second <= tap_enable[2];
     partial_fresh <= entry_fresh;
   end
 
