@@ -51,6 +51,13 @@ from = ["u_cfg_cdc_mgmt.req_target", "u_cfg_cdc_mgmt.req_write", "u_cfg_cdc_mgmt
         "u_cfg_cdc_mgmt.req_wdata", "u_cfg_cdc_dsp.ack_status", "u_cfg_cdc_dsp.ack_rdata"]
 reason = "request fields are held while req is up and response fields while ack is up; each side takes them only after its synchronized copy of that level rises"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "chain inputs move only while scan_en is high, so in the functional mode no partition flip-flop takes them"
+
 [power]
 workload = "test=workload"
 from_ns = "full_start_ns"
