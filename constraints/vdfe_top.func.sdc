@@ -64,7 +64,8 @@ for {set chain 0} {$chain < 36} {incr chain} {
     set_output_delay {*}$outside -max 555 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
-# no chain shifts in the functional mode, as scan_en is held low
+# No chain shifts in the functional mode, as scan_en is held low. The equivalence proof with scan_en low shows that
+# no functional register depends on scan_in, and scan_out carries no functional value.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
