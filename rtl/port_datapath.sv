@@ -28,7 +28,8 @@ module port_datapath
 
   // set arming
   // While armed, the input stage and the partial stage of lane 0 read the bank directly, because
-  // the tagged symbol passes them in the cycle in which it enters.
+  // the tagged symbol passes them in the cycle in which it enters. They may go on reading it in the
+  // cycle after the tag, which already belongs to the new set.
   logic tag_placed;
   logic tag_enable;
 
@@ -58,7 +59,7 @@ module port_datapath
     if (rst) begin
       for (int k = 0; k < PAIRS; k++)
         input_order[k] <= 2'(k);
-    end else if (tag_enable) begin
+    end else if (set_armed) begin
       for (int k = 0; k < PAIRS; k++)
         input_order[k] <= bank_order[k];
     end
@@ -80,7 +81,7 @@ module port_datapath
 
   always_comb begin
     for (int k = 0; k < PAIRS; k++) begin
-      entry_order[k] = tag_enable ? bank_order[k] : input_order[k];
+      entry_order[k] = set_armed ? bank_order[k] : input_order[k];
       entry_sample[k] = sym_data[SAMPLE_BITS*entry_order[k] +: SAMPLE_BITS];
     end
   end
@@ -135,9 +136,9 @@ module port_datapath
 
     if (k == 0) begin : g_first
       assign fresh = tag_enable && order_change[0];
-      assign partial_direct = tag_enable;
-      assign partial_load = tag_enable;
-      assign closing_load = tag_enable;
+      assign partial_direct = set_armed;
+      assign partial_load = set_armed;
+      assign closing_load = set_armed;
     end else begin : g_later
       assign fresh = fresh_line[k][2*k+1];
       assign partial_direct = 1'b0;

@@ -115,9 +115,6 @@ module port_lane
 
   // decision history, entry 1 is the latest valid decision
   logic [3:0] history [1:NUM_TAPS];
-  logic [1:0] ahead;
-
-  assign ahead = 2'(partial_valid) + 2'(candidate_valid);
 
   // taps 3 and up
   // Tap t of the entering symbol reads history entry t less the valid symbols that are still
@@ -132,7 +129,12 @@ module port_lane
     tap_decision = '0;
     tap_coef = '0;
     for (int t = 3; t <= NUM_TAPS; t++) begin
-      tap_decision = history[t - int'(ahead)];
+      if (partial_valid && candidate_valid)
+        tap_decision = history[t-2];
+      else if (partial_valid || candidate_valid)
+        tap_decision = history[t-1];
+      else
+        tap_decision = history[t];
       tap_coef = tap_enable[t] ? taps_used[t] : '0;
       history_sum = history_sum + minus_product(tap_coef, tap_decision);
     end
