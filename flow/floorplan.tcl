@@ -247,7 +247,13 @@ if {$level eq "top"} {
     strip_region east_$row $east_start $bottom $core_right $top \
       [concat {*}[lmap port $ports {string map [list %p $port] $strip_east_members}]]
   }
-  strip_region south $core_left $core_bottom $core_right [expr {$first_y - $macro_halo}] $strip_south_members
+  set part 0
+  foreach {share patterns} $strip_south_parts {
+    lassign $share from to
+    strip_region south_$part [expr {$core_left + $from * ($core_right - $core_left)}] $core_bottom \
+      [expr {$core_left + $to * ($core_right - $core_left)}] [expr {$first_y - $macro_halo}] $patterns
+    incr part
+  }
 }
 
 # taps

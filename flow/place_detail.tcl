@@ -3,10 +3,15 @@ open_stage
 estimate_parasitics -placement
 
 # repair
-# scan_en is held by case analysis in the functional constraints, so its fanout is buffered explicitly
+# every port gets a buffer of its own, so that a far load never sits on the port's path; scan_en is held by case
+# analysis in the functional constraints, so its fanout is buffered explicitly
+buffer_ports -inputs -outputs
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
+if {$timing_repair_cells ne ""} {
+  unset_dont_use $timing_repair_cells
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

@@ -128,5 +128,6 @@ foreach chain $chains {
 }
 close $record
 puts "scan stitch: [join [lmap chain $chains {llength $chain}] { }] flops"
+check_stage
 
 save_stage

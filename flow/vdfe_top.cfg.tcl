@@ -1,7 +1,10 @@
 set level top
 
 # cells
-set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# the repeaters of the top's long wires are LVT, and SLVT is left to timing repair, because repair that may
+# use SLVT everywhere made 34% of the top's cells SLVT
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+set timing_repair_cells {*_ASAP7_75t_SL}
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
@@ -23,11 +26,14 @@ set partition_step_x 0.432
 set partition_step_y 2.16
 
 # strips, with %p standing for the port of a row's registers
+# the south strip is cut under its pins: idle sequencers under the idle pins in the west, the packet engine and
+# its half of the crossing under the configuration pins in the east, and the rest between them
 set strip_west_members {u_sym_retime.g_port[%p].*}
 set strip_east_members {u_dec_retime.g_port[%p].*}
-set strip_south_members {
-  u_cfg_engine.* u_cfg_cdc_mgmt.* u_cfg_cdc_dsp.* u_cfg_fabric.* u_top_regs.*
-  g_lpi[*].u_lpi_seq.* u_mse_mon.* u_rst_dsp.* u_rst_mgmt.* u_rst_dsp_in_mgmt.*
+set strip_south_parts {
+  {0.0 0.3} {g_lpi[*].u_lpi_seq.*}
+  {0.3 0.7} {u_cfg_fabric.* u_cfg_cdc_dsp.* u_top_regs.* u_mse_mon.* u_rst_dsp.* u_rst_mgmt.* u_rst_dsp_in_mgmt.*}
+  {0.7 1.0} {u_cfg_engine.* u_cfg_cdc_mgmt.*}
 }
 
 # pins, north to south on the west and east edges and west to east on the south edge
@@ -67,7 +73,9 @@ set pins_south_east {
 set pin_centre_pitch 1.0
 
 # power grid
-# the top owns M7 over the partitions and joins their M6 straps from it
+# the top owns M7 over the partitions and joins their M6 straps from it; fed every 20 um along each strap by
+# the chip grid, M7 straps of each supply 10.8 um apart drop about 1.8 mV over a partition drawing 36 mA,
+# a sixth of the 11.2 mV share at 1.6% of 0.7 V
 set supply_pin_layer M7
 set rail_width 0.018
 set strap_m5_width 0.12
