@@ -19,7 +19,7 @@
   "bench": {
     "top": "vdfe_tb",
     "files": ["tb/vdfe_tb.sv"],
-    "inc": ["tb"],
+    "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",

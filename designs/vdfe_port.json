@@ -17,7 +17,7 @@
       "rtl/sym_retime.sv", "rtl/dec_retime.sv", "rtl/lpi_seq.sv", "rtl/mse_mon.sv", "rtl/vdfe_top.sv",
       "tb/vdfe_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [],
     "instance": "dut.u_port0",
     "data": ["tests/cases"],
     "seconds": 40,

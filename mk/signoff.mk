@@ -1,9 +1,12 @@
 SIGNOFF_CI := build/signoff_ci
 
 # testbench on the RTL
+# the figures are judged even when a run fails, and the target fails if either does
 bench:
-	signoff run signoff/vdfe_top.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_CI)/bench
-	python3 scripts/bench_figures.py $(SIGNOFF_CI)/bench/bench
+	signoff run signoff/vdfe_top.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_CI)/bench; \
+	  runs=$$?; \
+	  python3 scripts/bench_figures.py '$(SIGNOFF_CI)/bench/bench/run.test=workload.log'; \
+	  test $$runs -eq 0 -a $$? -eq 0
 
 mutants:
 	signoff run signoff/vdfe_top.toml --only mutants -j $(THREADS) --out $(SIGNOFF_CI)/mutants
