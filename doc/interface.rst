@@ -348,7 +348,7 @@ reflection of input or output and no final inversion.
 The CRC word carries the CRC-16 in bits 15 to 0, and its bits 31 to 16 must be
 0. Both codes apply in the same way to responses. Over the ASCII string
 "123456789" the CRC-8 is 0xF4 and the CRC-16 is 0x29B1. The packets below can
-serve as known answers (``PORT_ID`` read at ``NUM_TAPS`` = 6).
+serve as known answers (``PORT_ID`` read at ``NUM_TAPS`` = 10).
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +359,7 @@ serve as known answers (``PORT_ID`` read at ``NUM_TAPS`` = 6).
    * - read of ``PORT_ID`` of port 0
      - 0xA00800E0, 0x00003A39
    * - its response
-     - 0xA00800E0, 0x000006D5, 0x00002E08
+     - 0xA00800E0, 0x00000AD5, 0x00006B65
    * - write of ``COEF`` word 0 of port 3
      - 0xA392003E, 0x89ABCDEF, 0x01234567, 0x00007D42
    * - its response

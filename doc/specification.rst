@@ -45,7 +45,8 @@ The design holds about 222,000 cells and 16 SRAMs. The partition is hardened
 once and placed eight times. Its size is set by ``NUM_TAPS``, the number of
 postcursor taps per pair (legal 4 to 10, planned 6). ``NUM_TAPS`` is fixed once,
 after the first synthesis, at the value whose partition cell count lies nearest
-26,000.
+26,000. That value is 10: the synthesized partition holds 16,344, 17,839, 19,270
+and 20,680 cells at 4, 6, 8 and 10 taps, all below the estimate.
 
 .. list-table:: Units
    :header-rows: 1

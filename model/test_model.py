@@ -81,7 +81,7 @@ class Packets(unittest.TestCase):
         truncated = cfg_model.write_request(2, 0x2FC, [1, 2, 3, 4])[:2]
         answers = [cfg_model.parse_response(words) for words in engine.run(truncated + good)]
         self.assertEqual([answer.status for answer in answers], [cfg_model.TIMEOUT, cfg_model.OK])
-        self.assertEqual(answers[1].data, [0x6D5])
+        self.assertEqual(answers[1].data, [0xAD5])
 
     def test_mse(self):
         residuals = [3, -4, 0, 2047, -2048, 1, 1, -1] * 2

@@ -1,7 +1,7 @@
 module port_lane
   import vdfe_pkg::*;
 #(
-  parameter int NUM_TAPS = 6,
+  parameter int NUM_TAPS = 10,
   parameter int BASE_BITS = SUM_BITS
 ) (
   input  logic clk,

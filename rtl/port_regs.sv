@@ -1,7 +1,7 @@
 module port_regs
   import vdfe_pkg::*;
 #(
-  parameter int NUM_TAPS = 6
+  parameter int NUM_TAPS = 10
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,7 +1,7 @@
 module vdfe_port
   import vdfe_pkg::*;
 #(
-  parameter int NUM_TAPS = 6
+  parameter int NUM_TAPS = 10
 ) (
   input  logic        dsp_clk,
   input  logic        rst,

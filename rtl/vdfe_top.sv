@@ -1,5 +1,5 @@
 module vdfe_top #(
-  parameter int NUM_TAPS = 6
+  parameter int NUM_TAPS = 10
 ) (
   input  logic        dsp_clk,
   input  logic        mgmt_clk,
