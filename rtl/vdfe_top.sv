@@ -1,6 +1,4 @@
-module vdfe_top #(
-  parameter int NUM_TAPS = 10
-) (
+module vdfe_top (
   input  logic        dsp_clk,
   input  logic        mgmt_clk,
   input  logic        dsp_rst_n,
@@ -362,9 +360,7 @@ module vdfe_top #(
   );
 
   // partitions
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port0 (
+  vdfe_port u_port0 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[0]),
     .dp_clk_en      (dp_clk_en[0]),
@@ -387,9 +383,7 @@ module vdfe_top #(
     .scan_out       (scan_out[3:0])
   );
 
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port1 (
+  vdfe_port u_port1 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[1]),
     .dp_clk_en      (dp_clk_en[1]),
@@ -412,9 +406,7 @@ module vdfe_top #(
     .scan_out       (scan_out[7:4])
   );
 
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port2 (
+  vdfe_port u_port2 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[2]),
     .dp_clk_en      (dp_clk_en[2]),
@@ -437,9 +429,7 @@ module vdfe_top #(
     .scan_out       (scan_out[11:8])
   );
 
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port3 (
+  vdfe_port u_port3 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[3]),
     .dp_clk_en      (dp_clk_en[3]),
@@ -462,9 +452,7 @@ module vdfe_top #(
     .scan_out       (scan_out[15:12])
   );
 
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port4 (
+  vdfe_port u_port4 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[4]),
     .dp_clk_en      (dp_clk_en[4]),
@@ -487,9 +475,7 @@ module vdfe_top #(
     .scan_out       (scan_out[19:16])
   );
 
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port5 (
+  vdfe_port u_port5 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[5]),
     .dp_clk_en      (dp_clk_en[5]),
@@ -512,9 +498,7 @@ module vdfe_top #(
     .scan_out       (scan_out[23:20])
   );
 
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port6 (
+  vdfe_port u_port6 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[6]),
     .dp_clk_en      (dp_clk_en[6]),
@@ -537,9 +521,7 @@ module vdfe_top #(
     .scan_out       (scan_out[27:24])
   );
 
-  vdfe_port #(
-    .NUM_TAPS (NUM_TAPS)
-  ) u_port7 (
+  vdfe_port u_port7 (
     .dsp_clk        (dsp_clk),
     .rst            (port_rst[7]),
     .dp_clk_en      (dp_clk_en[7]),
