@@ -3,9 +3,25 @@ set stage_checks {
   place_global {clocked timed}
   scan_stitch {clocked timed}
   place_detail {placement clocked timed}
+  cts {placement clocked timed limits}
+  route_global {placement clocked timed limits}
+  route_detail {placement routed route_violations}
+  finish {placement power_grid routed route_violations antennas clocked timed setup hold limits}
 }
 if {[dict exists $stage_checks $::env(FLOW_STAGE)]} {
   check_run [dict get $stage_checks $::env(FLOW_STAGE)]
+}
+
+# from the clock tree on, a session times the slow and the fast corner, and the timer warns that commands naming no
+# corner take the slow one; the hold check still sees both, and fails on a miss at the fast corner alone
+if {[info exists ::env(LIBERTY_FAST)]} {
+  check_run -allow STA-1556
+}
+
+# the router holds none of the density rules that the technology LEF gives M5 and the pad layer, and the kit's DRC
+# deck checks none either; the LEF has no antenna rules, so the antenna check runs but can find nothing
+if {$::env(FLOW_STAGE) in {route_detail finish}} {
+  check_run -allow {DRT-9890 ANT-9700}
 }
 
 # the partition's timing view drops the false paths to its scan outputs, which only the shift mode times

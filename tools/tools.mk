@@ -6,9 +6,11 @@ synthesize = gatesyn tools/synth.tcl > $(@D)/1_synth.log 2>&1 \
 
 # layout stages: laypnr runs the OpenROAD scripts of flow/ through stage.tcl, which names the checks that end them
 # --no-guess stops a stage at a constraint that matches nothing and at anything dropped or taken by default
+# the log takes the name of the output, or of the fifth argument
 layout = FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(if $(3),FLOW_DEF=$(3)) $(if $(4),FLOW_NETLIST=$(4)) \
-  laypnr --no-guess -threads $(THREADS) -no_splash -exit tools/stage.tcl > $(basename $@).log 2>&1 \
-  || { tail -20 $(basename $@).log; exit 1; }
+  $(if $(LIBERTY_FAST),LIBERTY_FAST='$(LIBERTY_FAST)') \
+  laypnr --no-guess -threads $(THREADS) -no_splash -exit tools/stage.tcl > $(or $(5),$(basename $@)).log 2>&1 \
+  || { tail -20 $(or $(5),$(basename $@)).log; exit 1; }
 
 # equivalence
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs below
