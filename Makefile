@@ -7,15 +7,25 @@ TOP := build/vdfe_top
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
-KIT_LIBERTY := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SEQ_LVT SIMPLE_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT, \
-  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_SS_nldm_2*.lib*)) \
+kit_liberty = $(foreach group,AO_LVT INVBUF_LVT OA_LVT SEQ_LVT SIMPLE_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT, \
+  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(1)_nldm_2*.lib*)) \
   $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeram_256x64.lib
+KIT_LIBERTY := $(call kit_liberty,SS)
+KIT_LIBERTY_TYPICAL := $(call kit_liberty,TT)
+# the SRAMs have one typical view, and a session that times two corners needs a library of its own in each, so the
+# fast corner reads a copy under another library name
+KIT_LIBERTY_FAST := $(filter-out $(NLDM)/fakeram%,$(call kit_liberty,FF)) \
+  $(PORT)/kit/fakeram7_128x64_fast.lib $(PORT)/kit/fakeram_256x64_fast.lib
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LIBERTY = $(KIT_LIBERTY)
 LEF_FILES = $(KIT_LEF)
 export PLATFORM_DIR LIBERTY LEF_FILES THREADS
+
+# KLayout's Python module draws the GDS and its picture
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # sources
 # the simulation models of the macros never reach synthesis
@@ -42,6 +52,10 @@ $(TOP)/%: SETTINGS = flow/vdfe_top.cfg.tcl
 $(TOP)/%: LIBERTY = $(KIT_LIBERTY) $(PORT_VIEWS_LIB)
 $(TOP)/%: LEF_FILES = $(KIT_LEF) $(PORT_VIEWS_LEF)
 export DESIGN RTL_FILES SDC SETTINGS
+
+$(PORT)/kit/%_fast.lib: $(NLDM)/%.lib
+	mkdir -p $(@D)
+	sed '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
 
 # a stage is redone when the content of its inputs changes: its hash file is rewritten only then
 define hash
@@ -95,13 +109,50 @@ $(1)/7_dpl.odb: $(1)/7_dpl.hash
 endef
 $(eval $(call stages,$(PORT),vdfe_port,$(PORT_SDC)))
 
-# partition views for the top, from the placed partition
-$(PORT)/views.hash: $(PORT)/7_dpl.odb tools/stage.tcl flow/common.tcl flow/abstract.tcl flow/timing_view.tcl $(PORT_SDC) FORCE
+# stages from the clock tree on, timed at the slow and the fast corner together
+define late_stages
+$(1)/8_cts.hash: $(1)/7_dpl.odb tools/stage.tcl flow/common.tcl flow/cts.tcl flow/$(2).cfg.tcl $(3) $(4) FORCE
+	$$(call hash)
+$(1)/8_cts.odb: $(1)/8_cts.hash
+	$$(call layout,cts,$(1)/7_dpl.odb,$(1)/8_cts.def)
+
+$(1)/9_grt.hash: $(1)/8_cts.odb tools/stage.tcl flow/common.tcl flow/route_global.tcl flow/$(2).cfg.tcl $(3) $(4) FORCE
+	$$(call hash)
+$(1)/9_grt.odb: $(1)/9_grt.hash
+	$$(call layout,route_global,$(1)/8_cts.odb,$(1)/9_grt.def)
+
+$(1)/10_drt.hash: $(1)/9_grt.odb tools/stage.tcl flow/common.tcl flow/route_detail.tcl flow/$(2).cfg.tcl $(3) $(4) FORCE
+	$$(call hash)
+$(1)/10_drt.odb: $(1)/10_drt.hash
+	$$(call layout,route_detail,$(1)/9_grt.odb,$(1)/10_drt.def)
+
+$(1)/11_finish.hash: $(1)/10_drt.odb tools/stage.tcl flow/common.tcl flow/finish.tcl flow/$(2).cfg.tcl $(3) $(4) FORCE
+	$$(call hash)
+$(1)/final.odb: $(1)/11_finish.hash
+	$$(call layout,finish,$(1)/10_drt.odb,$(1)/final.def,$(1)/final.v,$(1)/11_finish)
+
+$(1)/8_cts.odb $(1)/9_grt.odb $(1)/10_drt.odb $(1)/final.odb: private LIBERTY_FAST = $(4)
+
+$(1)/final.gds: $(1)/final.odb scripts/def2gds.py $(5)
+	$(PYTHON) scripts/def2gds.py --def $(1)/final.def --out $$@ $$(foreach lef,$$(LEF_FILES),--lef $$(lef)) \
+	  $$(foreach gds,$(KIT_GDS) $(5),--gds $$(gds)) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt > $(1)/final_gds.log 2>&1 \
+	  || { tail -20 $(1)/final_gds.log; exit 1; }
+$(1)/layout.png: $(1)/final.gds scripts/gds2png.py
+	$(PYTHON) scripts/gds2png.py --gds $$< --out $$@
+endef
+$(eval $(call late_stages,$(PORT),vdfe_port,$(PORT_SDC),$(KIT_LIBERTY_FAST)))
+
+# partition views for the top, from the finished partition, each corner's timing in a session of its own
+PORT_VIEWS_LIBS := $(PORT)/vdfe_port_ss.lib $(PORT)/vdfe_port_tt.lib $(PORT)/vdfe_port_ff.lib
+$(PORT)/views.hash: $(PORT)/final.odb tools/stage.tcl flow/common.tcl flow/abstract.tcl flow/timing_view.tcl $(PORT_SDC) \
+  $(KIT_LIBERTY_FAST) FORCE
 	$(call hash)
 $(PORT_VIEWS_LEF): $(PORT)/views.hash
-	$(call layout,abstract,$(PORT)/7_dpl.odb)
-$(PORT_VIEWS_LIB): $(PORT)/views.hash
-	$(call layout,timing_view,$(PORT)/7_dpl.odb)
+	$(call layout,abstract,$(PORT)/final.odb)
+$(PORT_VIEWS_LIBS): $(PORT)/views.hash
+	$(call layout,timing_view,$(PORT)/final.odb)
+$(PORT)/vdfe_port_tt.lib: LIBERTY = $(KIT_LIBERTY_TYPICAL)
+$(PORT)/vdfe_port_ff.lib: LIBERTY = $(KIT_LIBERTY_FAST)
 
 $(TOP)/1_synth.hash: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB) FORCE
 	$(call hash)
@@ -110,6 +161,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	SYNTH_CELLS=$(TOP)/1_synth.cells SYNTH_NETLIST=$@ $(synthesize)
 
 $(eval $(call stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB)))
+$(eval $(call late_stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS),$(KIT_LIBERTY_FAST) $(PORT)/vdfe_port_ff.lib,$(PORT)/final.gds))
 
 # equivalence of the netlist that the placement flow leaves
 $(PORT)/eqcheck.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb tools/eqcheck_job.py FORCE
@@ -128,9 +180,15 @@ check-floorplan: $(PORT)/7_dpl.odb $(TOP)/7_dpl.odb
 synth-port: $(PORT)/1_synth.v
 gpl-port: $(PORT)/6_stitch.odb
 place-port: $(PORT)/7_dpl.odb
+route-port: $(PORT)/final.odb
+gds-port: $(PORT)/final.gds $(PORT)/layout.png
+views-port: $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS)
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/7_dpl.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds $(TOP)/layout.png
 eqcheck-port: $(PORT)/eqcheck.pass
 ci: bench gpl-port eqcheck-port early-port early-top check-floorplan
 
-.PHONY: synth-port gpl-port place-port eqcheck-port synth-top place-top check-floorplan ci
+.PHONY: synth-port gpl-port place-port route-port gds-port views-port eqcheck-port synth-top place-top route-top \
+  gds-top check-floorplan ci

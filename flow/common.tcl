@@ -1,5 +1,17 @@
-foreach library $::env(LIBERTY) {
-  read_liberty $library
+# corners
+# from the clock tree on, each stage times and repairs the slow and the fast corner together
+if {[info exists ::env(LIBERTY_FAST)]} {
+  define_corners ss ff
+  foreach library $::env(LIBERTY) {
+    read_liberty -corner ss $library
+  }
+  foreach library $::env(LIBERTY_FAST) {
+    read_liberty -corner ff $library
+  }
+} else {
+  foreach library $::env(LIBERTY) {
+    read_liberty $library
+  }
 }
 source $::env(SETTINGS)
 
@@ -70,4 +82,25 @@ proc save_stage {} {
   if {[info exists ::env(FLOW_NETLIST)]} {
     write_verilog -remove_cells {TAPCELL*} $::env(FLOW_NETLIST)
   }
+}
+
+# timing, clock and area figures of a stage at both corners
+proc report_stage {reports} {
+  report_worst_slack -max > $reports.slack
+  report_tns -max >> $reports.slack
+  report_worst_slack -min >> $reports.slack
+  report_tns -min >> $reports.slack
+  report_design_area >> $reports.slack
+  set clock [open $reports.clock w]
+  close $clock
+  set paths [open $reports.paths w]
+  close $paths
+  foreach scene {ss ff} {
+    report_clock_latency -scenes $scene >> $reports.clock
+    report_clock_skew -scenes $scene >> $reports.clock
+    report_clock_skew -hold -scenes $scene >> $reports.clock
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {fanout cap slew} >> $reports.paths
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {fanout cap slew} >> $reports.paths
+  }
+  report_cell_usage > $reports.cells
 }

@@ -34,7 +34,8 @@ proc macros {} {
 }
 
 # core size
-# flops count at the area of the scan flops that replace them after the floorplan
+# flops count at the area of the scan flops that replace them after the floorplan, and the core is sized for the
+# cells as global placement leaves them
 if {$level eq "partition"} {
   set cell_area 0.0
   set macro_area 0.0
@@ -49,7 +50,7 @@ if {$level eq "partition"} {
     }
     set cell_area [expr {$cell_area + [area_um2 $master]}]
   }
-  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $core_utilization}]
   set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width / 4) * 4 * $site_width}]
   set core_height [expr {ceil($core_width * $core_aspect / $row_height / 2) * 2 * $row_height}]
   set die_width [expr {$core_width + 2 * $core_margin}]

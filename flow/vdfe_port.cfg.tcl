@@ -1,13 +1,17 @@
 set level partition
 
 # cells
-set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# the clock gates of the DC kind take about 30 ps more setup on their enable than the others
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
 set timing_repair_cells {}
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
 # floorplan
 set core_utilization 0.53
+# timing-driven global placement buffers the decision fan-out and sizes for slew, which adds about 13% to the
+# cell area of the scan netlist
+set placement_growth 0.13
 set core_aspect 0.5
 set core_margin 1.08
 set bottom_routing_layer M2
@@ -61,3 +65,34 @@ set scan_column_width 4.0
 # placement
 set place_density 0.65
 set setup_margin 0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_slew 45
+set clock_max_skew 25
+set sram_buffer_offset 2.0
+
+# repair after the tree
+# a slew margin of 25% keeps data nets under 75 ps and a hold margin of 12 ps covers 5 ps more hold uncertainty
+# and the 4 to 6 ps by which flat timing reads hold worse than the partition alone
+set slew_margin 25
+set hold_margin 12
+
+# routing
+# the clock's trunk runs on M5 and M6, as its wire estimate assumes
+set clock_routing_layers M5-M6
+set route_adjustments {
+  M2-M3 0.3
+  M4-M6 0.15
+}
+
+# fill
+# each threshold voltage has its own fill cells, which continue its implant beside its cells
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

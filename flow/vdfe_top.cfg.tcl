@@ -3,7 +3,8 @@ set level top
 # cells
 # the repeaters of the top's long wires are LVT and SLVT is left to timing repair, because repair that may use
 # SLVT everywhere made 34% of the top's cells SLVT; without SLVT the decision-valid outputs missed by up to 121 ps
-set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+# the clock gates of the DC kind take about 30 ps more setup on their enable than the others
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_* *_ASAP7_75t_SL}
 set timing_repair_cells {*_ASAP7_75t_SL}
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t

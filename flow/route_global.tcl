@@ -1,0 +1,34 @@
+set ::clock_tree_built 1
+source flow/common.tcl
+open_stage
+
+# capacity
+# the lower layers carry the cells' pin access and the grid's rails, so they give up more of their tracks
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_routing_layers
+
+set reports [file rootname $::env(FLOW_OUTPUT)]
+global_route -congestion_report_file $reports.congestion -verbose
+
+# repair on the routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports -slew_margin $slew_margin
+if {$timing_repair_cells ne ""} {
+  unset_dont_use $timing_repair_cells
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports.congestion
+check_placement
+connect_supplies
+check_stage
+
+# reports
+estimate_parasitics -global_routing
+report_stage $reports
+
+save_stage
