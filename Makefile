@@ -64,6 +64,9 @@ define hash
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
+# a stage that fails leaves no output behind, which make would take for a finished one
+.DELETE_ON_ERROR:
+
 FORCE:
 .PHONY: FORCE
 

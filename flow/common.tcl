@@ -104,3 +104,24 @@ proc report_stage {reports} {
   }
   report_cell_usage > $reports.cells
 }
+
+# nets under case analysis
+# the timer gives a net under case analysis no slew, so the limits on the nets of these ports, which switch in the
+# shift mode, are repaired and checked with the case analysis lifted; the constraints are then read again
+proc repair_limits {} {
+  unset_case_analysis [get_ports $::case_analysis_ports]
+  repair_design -slew_margin $::slew_margin
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc check_case_analysis_limits {} {
+  unset_case_analysis [get_ports $::case_analysis_ports]
+  set slew [sta::max_slew_violation_count]
+  set load [sta::max_capacitance_violation_count]
+  set state [expr {$slew + $load > 0 ? "fail" : "pass"}]
+  set ports [join $::case_analysis_ports ", "]
+  check_run -note [list case_analysis_limits $state "$slew pins over a slew limit and $load over a load limit with $ports free"]
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}

@@ -79,7 +79,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair
-repair_design -case_ports -slew_margin $slew_margin
+repair_limits
 detailed_placement
 estimate_parasitics -placement
 if {$timing_repair_cells ne ""} {

@@ -21,3 +21,4 @@ foreach scene {ss ff} {
   read_spef -corner $scene $spef
 }
 report_stage [file dirname $::env(FLOW_OUTPUT)]/11_finish
+check_case_analysis_limits

@@ -15,7 +15,7 @@ global_route -congestion_report_file $reports.congestion -verbose
 # repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin
+repair_limits
 if {$timing_repair_cells ne ""} {
   unset_dont_use $timing_repair_cells
 }

@@ -79,6 +79,7 @@ set sram_buffer_offset 2.0
 # and the 4 to 6 ps by which flat timing reads hold worse than the partition alone
 set slew_margin 25
 set hold_margin 12
+set case_analysis_ports {scan_en}
 
 # routing
 # the clock's trunk runs on M5 and M6, as its wire estimate assumes
