@@ -31,13 +31,24 @@ power-sources: build/vdfe_top/7_dpl.odb
 
 # power of the flat design in the workload's two windows, from the sign-off runs of both levels
 IDLE_POWER := build/idle_power
-idle-power: $(IDLE_POWER)/workload.log $(IDLE_POWER)/workload.vcd
-	python3 scripts/idle_power.py --log $(IDLE_POWER)/workload.log --vcd $(IDLE_POWER)/workload.vcd \
-	  --netlist build/signoff/vdfe_port/layout/final.v --netlist build/signoff/vdfe_top/layout/final.v \
-	  $(foreach library,$(wildcard $(NLDM)/asap7sc7p5t_*_LVT_TT_* $(NLDM)/asap7sc7p5t_*_SLVT_TT_*) \
-	    $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeram_256x64.lib,--liberty $(library)) \
-	  --sdc constraints/vdfe_top.func.sdc --spef $(wildcard build/signoff/vdfe_top/parasitics/*TT*.spef) \
-	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(wildcard build/signoff/vdfe_port/parasitics/*TT*.spef)) \
-	  --out $(IDLE_POWER)
+IDLE_NETLISTS ?= build/signoff/vdfe_port/layout/final.v build/signoff/vdfe_top/layout/final.v
+IDLE_PORT_SPEF ?= build/signoff/vdfe_port/parasitics/TT.spef
+IDLE_TOP_SPEF ?= build/signoff/vdfe_top/parasitics/TT.spef
+
+$(IDLE_POWER)/workload.vcd: $(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv scripts/idle_power_dump.sv
+	mkdir -p $(@D)
+	windows=$$(python3 scripts/idle_power.py --plusargs '$(SIGNOFF_CI)/bench/bench/run.test=workload.log') && \
+	  $(call gate_simulate,idle_power_dump,$(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv \
+	    scripts/idle_power_dump.sv +test=workload +dump=$@ $$windows) > $(IDLE_POWER)/workload.log 2>&1 \
+	  || { tail -20 $(IDLE_POWER)/workload.log; rm -f $@; exit 1; }
+
+idle-power: $(IDLE_POWER)/workload.vcd
+	python3 scripts/idle_power.py --log $(IDLE_POWER)/workload.log --vcd $< --scope idle_power_dump/bench/dut \
+	  $(foreach netlist,$(IDLE_NETLISTS),--netlist $(netlist)) \
+	  $(foreach library,$(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT SLVT, \
+	    $(NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*))) $(NLDM)/fakeram7_128x64.lib \
+	    $(NLDM)/fakeram_256x64.lib,--liberty $(library)) \
+	  --sdc constraints/vdfe_top.func.sdc --spef $(IDLE_TOP_SPEF) \
+	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(IDLE_PORT_SPEF)) --out $(IDLE_POWER)
 
 .PHONY: bench mutants coverage early-port early-top slvt-share power-sources idle-power

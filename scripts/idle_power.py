@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 LIMIT_PERCENT = 15.0
+ANNOTATED_PERCENT = 95.0
 
 WINDOWS = {
     "full": ("full_start_ns", "full_end_ns"),
@@ -77,6 +78,8 @@ def cut_vcd(source, windows_ns, folder):
         started = {name: False for name in bounds}
         values = {}
         time = 0
+        dumping = False
+        dumping_since = 0
 
         def emit(name, text):
             outputs[name].write(text + "\n")
@@ -87,6 +90,8 @@ def cut_vcd(source, windows_ns, folder):
         def open_windows(now):
             for name, (start, end) in bounds.items():
                 if not started[name] and now > start:
+                    if not dumping or dumping_since > start:
+                        raise PowerError(f"{source}: the dump is off at the start of the {name} window")
                     emit(name, "#0\n$dumpvars")
                     for code, value in values.items():
                         emit(name, value + code if len(value) == 1 else f"{value} {code}")
@@ -115,7 +120,16 @@ def cut_vcd(source, windows_ns, folder):
                 for name, (start, end) in bounds.items():
                     if started[name] and start < time <= end:
                         emit(name, token)
-            elif token in ("$dumpvars", "$dumpall", "$dumpon", "$dumpoff", "$end"):
+            elif token in ("$dumpvars", "$dumpon"):
+                if not dumping:
+                    dumping = True
+                    dumping_since = time
+            elif token == "$dumpoff":
+                dumping = False
+                for name, (start, end) in bounds.items():
+                    if start < time < end:
+                        raise PowerError(f"{source}: the dump stops inside the {name} window")
+            elif token in ("$dumpall", "$end"):
                 continue
             elif token == "$comment":
                 for part in tokens:
@@ -131,7 +145,7 @@ def cut_vcd(source, windows_ns, folder):
             outputs[name].close()
 
 
-def write_script(arguments, vcd, report):
+def write_script(arguments, vcd, annotation, report):
     lines = [f"read_liberty {library}" for library in arguments.liberty]
     lines += [f"read_verilog {netlist}" for netlist in arguments.netlist]
     lines.append(f"link_design {arguments.top}")
@@ -142,8 +156,20 @@ def write_script(arguments, vcd, report):
         instance, _, path = entry.partition("=")
         lines.append(f"read_spef -path {instance} {path}")
     lines.append(f"read_vcd -scope {arguments.scope} {vcd}")
+    lines.append(f"report_activity_annotation > {annotation}")
     lines.append(f"report_power -digits 9 > {report}")
     return "\n".join(lines) + "\n"
+
+
+def annotated_percent(annotation):
+    counts = {}
+    for line in pathlib.Path(annotation).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[1].isdigit():
+            counts[fields[0]] = int(fields[1])
+    if "unannotated" not in counts or sum(counts.values()) == 0:
+        raise PowerError(f"{annotation}: no pin counts")
+    return 100.0 * (sum(counts.values()) - counts["unannotated"]) / sum(counts.values())
 
 
 def cell_power(report):
@@ -161,7 +187,25 @@ def cell_power(report):
     return rows["Total"] - rows["Macro"] - rows["Pad"]
 
 
+def dump_plusargs(log, margin_ns=100.0):
+    windows = read_windows(log)
+    words = []
+    for name, (start, end) in windows.items():
+        words.append(f"+{name}_from_ns={max(0.0, start - margin_ns):g}")
+        words.append(f"+{name}_to_ns={end + margin_ns:g}")
+    return " ".join(words)
+
+
 def main():
+    # the dump harness takes its windows, with a margin, from the same workload on the RTL
+    if len(sys.argv) == 3 and sys.argv[1] == "--plusargs":
+        try:
+            print(dump_plusargs(sys.argv[2]))
+        except (PowerError, OSError) as error:
+            print(f"idle power: FAIL: {error}", file=sys.stderr)
+            return 1
+        return 0
+
     parser = argparse.ArgumentParser(description="standard-cell power with every port quiet, as a share of full load")
     parser.add_argument("--log", required=True, help="log of the workload run that dumped the VCD")
     parser.add_argument("--vcd", required=True, help="value changes of that run on the final netlist")
@@ -192,13 +236,18 @@ def main():
         power = {}
         for name in windows:
             script = folder / f"{name}.tcl"
+            annotation = folder / f"{name}.annotation.rpt"
             report = folder / f"{name}.power.rpt"
-            script.write_text(write_script(arguments, folder / f"{name}.vcd", report))
+            script.write_text(write_script(arguments, folder / f"{name}.vcd", annotation, report))
             with open(folder / f"{name}.log", "w") as log:
                 result = subprocess.run([arguments.sta, "-no_init", "-exit", str(script)],
                                         stdout=log, stderr=subprocess.STDOUT)
             if result.returncode != 0 or not report.is_file():
                 raise PowerError(f"the power run of the {name} window failed: see {folder / (name + '.log')}")
+            annotated = annotated_percent(annotation)
+            if annotated < ANNOTATED_PERCENT:
+                raise PowerError(f"the {name} window's dump gives the activity of {annotated:.1f}% of the pins, "
+                                 f"under {ANNOTATED_PERCENT:g}%: is {arguments.scope} the design's scope?")
             power[name] = cell_power(report)
         if power["full"] <= 0:
             raise PowerError(f"full-load power is {power['full']} W")
