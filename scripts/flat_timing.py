@@ -16,8 +16,8 @@ SLACK = [
     ("hold_out_of_partitions", "hold out of partition outputs"),
 ]
 CLOCK = [
-    ("skew", "max", 100.0, "skew, registers of both levels"),
-    ("insertion", "max", 595.0, "insertion delay, registers"),
+    ("skew", "max", 100.0, "skew, registers of both levels, gated included"),
+    ("insertion", "max", 595.0, "insertion delay, registers, gated included"),
     ("skew_with_srams", "info", 100.0, "skew, registers and SRAM clock pins"),
     ("insertion_with_srams", "info", 595.0, "insertion delay, with SRAM clock pins"),
     ("skew_free_running", "info", 100.0, "skew, registers on no clock gate"),
@@ -110,7 +110,7 @@ def main():
     passed = failed = 0
     known = set(NOTES)
     print(f"flat timing at {arguments.corner.upper()} (ps)")
-    print(f"{'figure':<48} {'value':>9} {'limit':>9}  result")
+    print(f"{'figure':<50} {'value':>9} {'limit':>9}  result")
     for name, kind, limit, label in rows():
         known.add(name)
         value, note = figures.get(name, (None, ""))
@@ -129,7 +129,7 @@ def main():
         else:
             result = "FAIL"
             failed += 1
-        print(f"{label:<48} {shown:>9} {bound:>9}  {result}")
+        print(f"{label:<50} {shown:>9} {bound:>9}  {result}")
 
     for name in sorted(set(figures) - known):
         errors.append(f"{path}: unknown figure {name}")

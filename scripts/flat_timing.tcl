@@ -76,7 +76,7 @@ foreach line $lines {
     error "flat timing: annotation report names an unknown pin $line"
   }
   set net [get_nets -quiet -of_objects $driver]
-  if {$net eq ""} continue
+  if {$net in {"" NULL}} continue
   if {[llength [get_pins -quiet -of_objects $net]] > 1} {
     lappend unannotated $line
   }
