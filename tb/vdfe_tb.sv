@@ -433,10 +433,45 @@ module vdfe_tb;
     check_response(response, target, write, address, length, rx_last_taken_cycle);
   endtask
 
+  // one process serves every access, so that a call stays small wherever it is made
+  typedef struct packed {
+    logic [3:0] target;
+    logic write;
+    logic [10:0] address;
+    logic [3:0] length;
+    logic [255:0] wdata;
+  } request_t;
+
+  localparam int ANSWER_DEPTH = 16;
+
+  request_t requests [$];
+  response_t answers [ANSWER_DEPTH];
+  int requests_made = 0;
+  int requests_served = 0;
+
+  initial begin
+    request_t request;
+    response_t response;
+    forever begin
+      while (requests_made == requests_served)
+        @(requests_made);
+      request = requests.pop_front();
+      lock_cfg();
+      access_unlocked(request.target, request.write, request.address, int'(request.length), request.wdata, response);
+      unlock_cfg();
+      answers[requests_served % ANSWER_DEPTH] = response;
+      requests_served++;
+    end
+  end
+
   task automatic access(input logic [3:0] target, input logic write, input logic [10:0] address, input int length, input logic [255:0] wdata, output response_t response);
-    lock_cfg();
-    access_unlocked(target, write, address, length, wdata, response);
-    unlock_cfg();
+    int ticket;
+    ticket = requests_made;
+    requests.push_back({target, write, address, 4'(length), wdata});
+    requests_made++;
+    while (requests_served <= ticket)
+      @(requests_served);
+    response = answers[ticket % ANSWER_DEPTH];
   endtask
 
   task automatic expect_access(input logic [3:0] target, input logic write, input logic [10:0] address, input int length, input logic [255:0] wdata, input logic [2:0] status, output response_t response);
@@ -861,11 +896,36 @@ module vdfe_tb;
     play_done[p] = 1'b1;
   endtask
 
+  // one player process per port, started by a count so that a start takes effect in the same time step
+  int play_starts [PORTS] = '{default: 0};
+  int play_taken [PORTS] = '{default: 0};
+  bit play_is_plain [PORTS] = '{default: 1'b0};
+
+  int start_epoch = 0;
+
+  // the waits use an event on one scalar, which every simulator wakes for each waiting process
+  task automatic player(input int p);
+    int seen;
+    seen = 0;
+    forever begin
+      while (start_epoch == seen)
+        @(start_epoch);
+      seen = start_epoch;
+      if (play_starts[p] != play_taken[p]) begin
+        play_taken[p] = play_starts[p];
+        if (play_is_plain[p])
+          play_plain(p);
+        else
+          play(p);
+      end
+    end
+  endtask
+
   task automatic start_player(input int p);
     play_done[p] = 1'b0;
-    fork
-      play(p);
-    join_none
+    play_is_plain[p] = 1'b0;
+    play_starts[p]++;
+    start_epoch++;
   endtask
 
   task automatic wait_players();
@@ -1028,9 +1088,9 @@ module vdfe_tb;
     clear_flight(p);
     plain_hold[p] = 1'b0;
     play_done[p] = 1'b0;
-    fork
-      play_plain(p);
-    join_none
+    play_is_plain[p] = 1'b1;
+    play_starts[p]++;
+    start_epoch++;
   endtask
 
   task automatic stop_plain(input int p);
@@ -1770,6 +1830,7 @@ module vdfe_tb;
     end
     expect_silence(20, "read in flight at a DSP reset");
     wait_players();
+    @(negedge dsp_clk);
     while (dsp_reset_edges < 12)
       @(negedge dsp_clk);
 
@@ -1836,6 +1897,7 @@ module vdfe_tb;
           @(negedge dsp_clk);
         if (lpi_quiet[6] !== 1'b1)
           fail("port 6 with lpi_req held through a DSP reset never quiet again");
+        @(negedge dsp_clk);
         lpi_req[6] = 1'b0;
         expect_register(4'd7, CAPTURE_STATUS, 32'hFFFF_FFFF, 32'h0000_0008, "capture after a DSP reset");
         expect_register(4'd0, SET_STATUS, 32'hFFFF_FFFF, 32'h0000_0007, "set after a DSP reset");
@@ -2117,6 +2179,15 @@ module vdfe_tb;
     finish_ports();
   endtask
 
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        player(port);
+      join_none
+    end
+  end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
