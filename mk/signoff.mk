@@ -35,10 +35,14 @@ IDLE_NETLISTS ?= build/signoff/vdfe_port/layout/final.v build/signoff/vdfe_top/l
 IDLE_PORT_SPEF ?= build/signoff/vdfe_port/parasitics/TT.spef
 IDLE_TOP_SPEF ?= build/signoff/vdfe_top/parasitics/TT.spef
 
+# fill, decap and tap cells have neither function nor simulation model, so the simulated copy leaves them out
 $(IDLE_POWER)/workload.vcd: $(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv scripts/idle_power_dump.sv
 	mkdir -p $(@D)
+	for netlist in $(IDLE_NETLISTS); do \
+	  sed -E '/^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+ \w+ \(\);$$/d' $$netlist || exit 1; \
+	done > $(IDLE_POWER)/netlist.v
 	windows=$$(python3 scripts/idle_power.py --plusargs '$(SIGNOFF_CI)/bench/bench/run.test=workload.log') && \
-	  $(call gate_simulate,idle_power_dump,$(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv \
+	  $(call gate_simulate,idle_power_dump,$(GATE_MODELS) $(IDLE_POWER)/netlist.v tb/vdfe_tb.sv \
 	    scripts/idle_power_dump.sv +test=workload +dump=$@ $$windows) > $(IDLE_POWER)/workload.log 2>&1 \
 	  || { tail -20 $(IDLE_POWER)/workload.log; rm -f $@; exit 1; }
 
