@@ -100,9 +100,12 @@ def main():
     parser.add_argument("reports", type=pathlib.Path, help="folder with figures.txt and paths.txt")
     arguments = parser.parse_args()
 
+    # a run that stopped leaves its figures so far under another name, which are shown but cannot pass
     path = arguments.reports / "figures.txt"
     if not path.is_file():
-        print(f"flat timing {arguments.corner}: FAIL, {path} is missing, see the log beside it")
+        path = arguments.reports / "figures.part"
+    if not path.is_file():
+        print(f"flat timing {arguments.corner}: FAIL, no figures in {arguments.reports}, see the log there")
         print("0 passed, 1 failed")
         return 1
     figures, errors = read_figures(path)

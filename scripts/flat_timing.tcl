@@ -9,15 +9,15 @@ foreach name {FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST
     error "flat timing: $name is not set"
   }
 }
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+file delete -force $reports/figures.txt $reports/figures.part
 foreach file [list {*}$::env(FLAT_LIBERTY) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
                 $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_PARTITION_SPEF) $::env(FLAT_SDC)] {
   if {![file readable $file]} {
     error "flat timing: missing input $file"
   }
 }
-set reports $::env(FLAT_REPORTS)
-file mkdir $reports
-file delete -force $reports/figures.txt
 set figures [open $reports/figures.part w]
 
 # libraries and netlists
