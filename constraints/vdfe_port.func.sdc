@@ -26,7 +26,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival dsp_clk]
 
 # boundary budget
-# Both sides of every partition port are registered, so the top's flip-flop, wires and repeaters get 70% of the
+# both sides of every partition port are registered, so the top's flip-flop, wires and repeaters get 70% of the
 # period. Inputs arrive 778 ps after the mean clock arrival, and outputs must reach their pins within 333 ps, an
 # output delay of 778 ps.
 set port_inputs [get_ports {rst dp_clk_en lpi_idle hist_clear sym_* cfg_req_*}]
@@ -37,13 +37,13 @@ set_output_delay {*}$outside -max 778 $port_outputs
 set_output_delay {*}$outside -min 0 $port_outputs
 
 # scan chains
-# The chains only move data in the shift mode, where their ports are timed. Here the ports are given the clock so
+# the chains only move data in the shift mode, where their ports are timed. Here the ports are given the clock so
 # that they count as synchronous pins, and their paths are cut.
 set_input_delay {*}$outside -max 555 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 555 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# No chain shifts in the functional mode, as scan_en is held low. The equivalence proof with scan_en low shows that
+# no chain shifts in the functional mode, as scan_en is held low. The equivalence proof with scan_en low shows that
 # no functional register depends on scan_in, and scan_out carries no functional value.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -54,7 +54,7 @@ set_output_delay {*}$mgmt_outside -max 1800 $cfg_outputs
 set_output_delay {*}$mgmt_outside -min 0 $cfg_outputs
 
 # scan chains
-# The chains only move data in the shift mode, where their ports are timed. Here each port is given its chain's
+# the chains only move data in the shift mode, where their ports are timed. Here each port is given its chain's
 # clock so that it counts as a synchronous pin, and its paths are cut.
 set mgmt_chain 35
 for {set chain 0} {$chain < 36} {incr chain} {
@@ -64,7 +64,7 @@ for {set chain 0} {$chain < 36} {incr chain} {
     set_output_delay {*}$outside -max 555 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
-# No chain shifts in the functional mode, as scan_en is held low. The equivalence proof with scan_en low shows that
+# no chain shifts in the functional mode, as scan_en is held low. The equivalence proof with scan_en low shows that
 # no functional register depends on scan_in, and scan_out carries no functional value.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

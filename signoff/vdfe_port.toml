@@ -14,8 +14,8 @@ sdc = ["constraints/vdfe_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/vdfe_port.shift.sdc"]
 
-# Both sides of every partition port are registered, so the top's wires get 70% of the dsp_clk period: inputs
-# arrive at 778 ps after the mean clock arrival and outputs must leave within 333 ps.
+# both sides of every partition port are registered, so the top's wires get 70% of the dsp_clk period. Inputs
+# arrive 778 ps after the mean clock arrival, and outputs must leave within 333 ps.
 [[timing.port]]
 name = "rst"
 modes = ["func"]

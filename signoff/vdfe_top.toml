@@ -49,7 +49,7 @@ reason = "four-phase handshake levels, each through a two-flop synchronizer into
 scheme = "qualified"
 from = ["u_cfg_cdc_mgmt.req_target", "u_cfg_cdc_mgmt.req_write", "u_cfg_cdc_mgmt.req_addr",
         "u_cfg_cdc_mgmt.req_wdata", "u_cfg_cdc_dsp.ack_status", "u_cfg_cdc_dsp.ack_rdata"]
-reason = "request fields are held while req is up and response fields while ack is up; each side takes them only after its synchronized copy of that level rises"
+reason = "request fields are held while req is up, and response fields while ack is up. Each side takes them only after its synchronized copy of that level rises."
 
 [[crossing]]
 scheme = "static"
