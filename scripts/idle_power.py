@@ -25,7 +25,10 @@ class PowerError(Exception):
 
 def read_windows(log):
     figures = {}
-    for line in pathlib.Path(log).read_text(errors="replace").splitlines():
+    lines = pathlib.Path(log).read_text(errors="replace").splitlines()
+    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+        raise PowerError(f"{log}: the workload run did not pass")
+    for line in lines:
         match = FIGURE_LINE.match(line)
         if match:
             try:
