@@ -433,18 +433,24 @@ module vdfe_tb;
     check_response(response, target, write, address, length, rx_last_taken_cycle);
   endtask
 
-  // one process serves every access, so that a call stays small wherever it is made
+  // one process serves and checks every access, so that a call stays small wherever it is made
   typedef struct packed {
     logic [3:0] target;
     logic write;
     logic [10:0] address;
     logic [3:0] length;
     logic [255:0] wdata;
+    logic check_status;
+    logic [2:0] status;
+    logic check_value;
+    logic [31:0] mask;
+    logic [31:0] expected;
   } request_t;
 
   localparam int ANSWER_DEPTH = 16;
 
   request_t requests [$];
+  string request_notes [$];
   response_t answers [ANSWER_DEPTH];
   int requests_made = 0;
   int requests_served = 0;
@@ -452,50 +458,59 @@ module vdfe_tb;
   initial begin
     request_t request;
     response_t response;
+    string note;
+    string name;
     forever begin
       while (requests_made == requests_served)
         @(requests_made);
       request = requests.pop_front();
+      note = request_notes.pop_front();
       lock_cfg();
       access_unlocked(request.target, request.write, request.address, int'(request.length), request.wdata, response);
       unlock_cfg();
+      name = access_name(request.target, request.write, request.address, int'(request.length));
+      if (request.check_status && response.header[18:16] !== request.status)
+        fail($sformatf("%s answered %s, expected %s", name, status_name(response.header[18:16]), status_name(request.status)));
+      if (request.check_value && (response.data[31:0] & request.mask) !== (request.expected & request.mask))
+        fail($sformatf("%s: %s reads %08h, expected %08h under mask %08h", note, name, response.data[31:0], request.expected, request.mask));
       answers[requests_served % ANSWER_DEPTH] = response;
       requests_served++;
     end
   end
 
-  task automatic access(input logic [3:0] target, input logic write, input logic [10:0] address, input int length, input logic [255:0] wdata, output response_t response);
+  task automatic request(input request_t item, input string note, output response_t response);
     int ticket;
     ticket = requests_made;
-    requests.push_back({target, write, address, 4'(length), wdata});
+    requests.push_back(item);
+    request_notes.push_back(note);
     requests_made++;
     while (requests_served <= ticket)
       @(requests_served);
     response = answers[ticket % ANSWER_DEPTH];
   endtask
 
+  task automatic access(input logic [3:0] target, input logic write, input logic [10:0] address, input int length, input logic [255:0] wdata, output response_t response);
+    request({target, write, address, 4'(length), wdata, 1'b0, 3'd0, 1'b0, 32'h0, 32'h0}, "", response);
+  endtask
+
   task automatic expect_access(input logic [3:0] target, input logic write, input logic [10:0] address, input int length, input logic [255:0] wdata, input logic [2:0] status, output response_t response);
-    access(target, write, address, length, wdata, response);
-    if (response.header[18:16] !== status)
-      fail($sformatf("%s answered %s, expected %s", access_name(target, write, address, length), status_name(response.header[18:16]), status_name(status)));
+    request({target, write, address, 4'(length), wdata, 1'b1, status, 1'b0, 32'h0, 32'h0}, "", response);
   endtask
 
   task automatic read_register(input logic [3:0] target, input logic [10:0] address, output logic [31:0] value);
     response_t response;
-    expect_access(target, 1'b0, address, 1, '0, STATUS_OK, response);
+    request({target, 1'b0, address, 4'd1, 256'h0, 1'b1, STATUS_OK, 1'b0, 32'h0, 32'h0}, "", response);
     value = response.data[31:0];
   endtask
 
   task automatic write_register(input logic [3:0] target, input logic [10:0] address, input logic [31:0] value);
     response_t response;
-    expect_access(target, 1'b1, address, 1, {224'h0, value}, STATUS_OK, response);
+    request({target, 1'b1, address, 4'd1, {224'h0, value}, 1'b1, STATUS_OK, 1'b0, 32'h0, 32'h0}, "", response);
   endtask
 
   task automatic expect_register(input logic [3:0] target, input logic [10:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
-    logic [31:0] value;
-    read_register(target, address, value);
-    if ((value & mask) !== (expected & mask))
-      fail($sformatf("%s: target %0d address %03h reads %08h, expected %08h under mask %08h", what, target, address, value, expected, mask));
+    response_t response;
+    request({target, 1'b0, address, 4'd1, 256'h0, 1'b1, STATUS_OK, 1'b1, mask, expected}, what, response);
   endtask
 
   // vectors from the reference model
@@ -2189,24 +2204,108 @@ module vdfe_tb;
     end
   end
 
+  // each run is a process of its own, started once the run name is known
+  bit run_go = 1'b0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     check_codes();
-    case (test_name)
-      "workload": run_workload();
-      "baud": run_baud();
-      "headroom": run_headroom();
-      "reorder": run_reorder();
-      "capture_idle": run_capture_idle();
-      "framing": run_framing();
-      "mgmt_reset": run_mgmt_reset();
-      "idle": run_idle();
-      "dsp_reset": run_dsp_reset();
-      "registers": run_registers();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-    end_run();
+    if (!(test_name inside {"workload", "baud", "headroom", "reorder", "capture_idle", "framing", "mgmt_reset", "idle", "dsp_reset", "registers"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      end_run();
+    end
+    run_go = 1'b1;
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "baud") begin
+      run_baud();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "headroom") begin
+      run_headroom();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "reorder") begin
+      run_reorder();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "capture_idle") begin
+      run_capture_idle();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "framing") begin
+      run_framing();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "mgmt_reset") begin
+      run_mgmt_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "idle") begin
+      run_idle();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "dsp_reset") begin
+      run_dsp_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "registers") begin
+      run_registers();
+      end_run();
+    end
   end
 
 endmodule
