@@ -259,6 +259,7 @@ proc top_register {pin arrivals} {
   expr {[dict exists $arrivals $pin] && [string first / [string range $pin 0 [string last / $pin]-1]] < 0}
 }
 
+set exchange [open $reports/exchange.txt w]
 foreach instance $partitions {
   set loads [get_pins -quiet -of_objects [get_nets $instance/$clock] -filter "direction == input"]
   if {![llength $loads]} {
@@ -305,8 +306,10 @@ foreach instance $partitions {
     error "flat timing: no top register exchanges data with $instance"
   }
   set worst ""
-  foreach name [dict keys $partners] {
+  foreach name [lsort [dict keys $partners]] {
     set offset [expr {abs([dict get $arrivals $name] - $latest)}]
+    puts $exchange [format "%s %.1f %+.1f %s" $instance [dict get $arrivals $name] \
+      [expr {[dict get $arrivals $name] - $latest}] $name]
     if {$worst eq "" || $offset > $worst} {
       set worst $offset
       set worst_pin $name
@@ -315,6 +318,8 @@ foreach instance $partitions {
   puts $figures [format "partition_window:%s %.1f %d registers, furthest %s at %.1f" $instance $worst \
     [dict size $partners] $worst_pin [dict get $arrivals $worst_pin]]
 }
+
+close $exchange
 
 puts $figures end
 close $figures
