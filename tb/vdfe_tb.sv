@@ -51,10 +51,16 @@ module vdfe_tb;
   logic dsp_clk = 1'b0;
   logic mgmt_clk = 1'b0;
 
+  // the high phase is rounded down to a picosecond and the low phase takes the rest, so the period is exact
   initial begin
+    real high_time;
     if (!$value$plusargs("period_ns=%f", dsp_period))
       dsp_period = 1.111;
-    forever #(dsp_period / 2.0) dsp_clk = ~dsp_clk;
+    high_time = $floor(dsp_period * 500.0) / 1000.0;
+    forever begin
+      #(dsp_period - high_time) dsp_clk = 1'b1;
+      #(high_time) dsp_clk = 1'b0;
+    end
   end
 
   // odd phase so that the two clocks never line up
@@ -323,8 +329,9 @@ module vdfe_tb;
         fail("cfg_rx_ready unknown");
       if (cfg_tx_valid !== 1'b0 && cfg_tx_valid !== 1'b1)
         fail("cfg_tx_valid unknown");
-      if (tx_valid_seen && (^cfg_tx_data === 1'bx))
-        fail("cfg_tx_data unknown while valid");
+      // data words may carry unknowns from SRAM words never written, headers never
+      if (tx_valid_seen && tx_state == 0 && (^cfg_tx_data === 1'bx))
+        fail("cfg_tx_data unknown in a response header");
     end
     if (tx_valid_seen && tx_state == 0 && !tx_header_pending) begin
       tx_header_pending = 1'b1;
@@ -1470,6 +1477,7 @@ module vdfe_tb;
     int taken;
     port_id = {20'h0, 4'(num_taps), 8'hD5};
     read_register(TOP, MSE_CTRL, mse_ctrl);
+    write_coef_word(4, 124, 64'h4444_1240_0421_4444);
     read_coef_word(4, 124, coef_before);
     lock_cfg();
 
