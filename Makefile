@@ -191,7 +191,7 @@ place-top: $(TOP)/7_dpl.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds $(TOP)/layout.png
 eqcheck-port: $(PORT)/eqcheck.pass
-ci: bench gpl-port eqcheck-port early-port early-top check-floorplan
+ci: model bench mutants gpl-port eqcheck-port early-port early-top check-floorplan
 
 .PHONY: synth-port gpl-port place-port route-port gds-port views-port eqcheck-port synth-top place-top route-top \
   gds-top check-floorplan ci
