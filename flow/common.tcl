@@ -25,8 +25,18 @@ proc set_stage_models {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   # the platform's clock wire estimate is the resistance of M2; the tree is built on M5
   set_wire_rc -clock -layer M5
+  if {[info exists ::signal_wire_layer]} {
+    set_wire_rc -signal -layer $::signal_wire_layer
+  }
   set_routing_layers -signal $::bottom_routing_layer-$::top_routing_layer
   set_dont_use $::dont_use_cells
+}
+
+# timing repair may use the cells of timing_repair_cells, but not those that the dont-use list bars for their own sake
+proc allow_timing_repair_cells {} {
+  if {$::timing_repair_cells eq ""} return
+  unset_dont_use $::timing_repair_cells
+  set_dont_use [lsearch -all -inline -not -exact $::dont_use_cells $::timing_repair_cells]
 }
 
 proc connect_supplies {} {
@@ -124,4 +134,87 @@ proc check_case_analysis_limits {} {
   check_run -note [list case_analysis_limits $state "$slew pins over a slew limit and $load over a load limit with $ports free"]
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+}
+
+# clock arrival, midway between early and late, as the port budgets count it
+proc pin_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene $pin}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc register_arrivals {clock scene patterns} {
+  set found {}
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] $scene] {
+    set name [get_full_name $pin]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $time
+        break
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "no register of $clock matches $patterns"
+  }
+  return $found
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# insertion delay of a hardened block, the latest path from its clock pin into it as its timing view gives it at
+# the clock slew that the tree aims at
+proc view_insertion {liberty slew} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set table {lu_table_template\(@\)\s*\{[^\}]*index_1\("([^"]*)"\)}
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]
+      || ![regexp [string map [list @ $template] $table] $text -> slews]} {
+    error "$liberty gives no clock tree path"
+  }
+  set slews [split $slews ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+  lassign [lrange $slews [expr {$i - 1}] $i] low high
+  lassign [lrange $values [expr {$i - 1}] $i] below above
+  expr {$below + ($above - $below) * ($slew - $low) / ($high - $low)}
+}
+
+# clock window of the hierarchy
+# every partition clock pin is reached at T, the top registers that exchange data with a partition are clocked
+# within half the window of T + I, I from the partition's timing view of that corner, and no register of either
+# level is clocked after the latest arrival
+proc check_clock_window {partitions} {
+  set faults {}
+  set figures {}
+  foreach scene {ss ff} libraries [list $::env(LIBERTY) $::env(LIBERTY_FAST)] {
+    set master [[[lindex $partitions 0] getMaster] getName]
+    set insertion [view_insertion [lsearch -inline -glob $libraries */${master}_*.lib] $::clock_max_slew]
+    set pins [lmap inst $partitions {pin_arrival [get_pins [$inst getName]/$::partition_clock_pin] $scene}]
+    set pin_time [mean $pins]
+    set neighbours [register_arrivals dsp_clk $scene $::partition_neighbours]
+    set registers [register_arrivals dsp_clk $scene *]
+    set latest [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}$pins] + $insertion}] {*}$registers]
+    set spread [tcl::mathfunc::max {*}[lmap time $neighbours {expr {abs($time - $pin_time - $insertion)}}]]
+    lappend figures [format "%s: T %.0f to %.0f ps, I %.0f ps, neighbours %.0f to %.0f ps, latest %.0f ps" $scene \
+      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $insertion \
+      [tcl::mathfunc::min {*}$neighbours] [tcl::mathfunc::max {*}$neighbours] $latest]
+    if {[tcl::mathfunc::max {*}$pins] > $::clock_pin_limit} {
+      lappend faults "$scene T over $::clock_pin_limit ps"
+    }
+    if {$spread > $::clock_window / 2.0} {
+      lappend faults [format "%s neighbours up to %.0f ps from T + I" $scene $spread]
+    }
+    if {$latest > $::clock_latest} {
+      lappend faults "$scene latest over $::clock_latest ps"
+    }
+  }
+  set state [expr {$faults eq "" ? "pass" : "fail"}]
+  puts "clock window: [join $figures {; }]"
+  check_run -note [list clock_window $state [join [concat $faults $figures] {; }]]
 }

@@ -1,8 +1,10 @@
 source flow/common.tcl
 open_stage
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_routing_layers
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins
 # the tree builder would give the SRAMs a branch of their own, clocked well ahead of the registers, so their clock
@@ -17,9 +19,65 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# partition clock pins
+# the tree builder reaches the partitions late, so they are taken off before it and get a trunk of their own after
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    lappend partitions $inst
+    [$inst findITerm $partition_clock_pin] disconnect
+  }
+}
+
+# central channel
+if {$partitions ne ""} {
+  set columns [lsort -integer -unique [lmap inst $partitions {[$inst getBBox] xMin}]]
+  set west_right [tcl::mathfunc::max {*}[lmap inst $partitions {
+    expr {[[$inst getBBox] xMin] == [lindex $columns 0] ? [[$inst getBBox] xMax] : [continue]}
+  }]]
+  set spine_x [expr {($west_right + [lindex $columns 1]) / 2.0 / $dbu}]
+}
+
+# retiming gates
+# a port's retiming gate clocks registers in both the west and the east strip, so it stands in the central channel
+# level with them, and its branches to the two strips are equal; left in its strip, its tree added about 110 ps
+if {$partitions ne ""} {
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [centre [[$term getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    if {$span < ([$core xMax] - [$core xMin]) / 2} continue
+    set region [$inst getRegion]
+    if {$region ne "NULL"} {
+      $region removeInst $inst
+    }
+    $inst setLocation [expr {round($spine_x * $dbu)}] [expr {round([mean $ys])}]
+    puts "clock tree: [$inst getName] moved to the central channel"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # tree
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew
+  -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$tree_options
 
 proc first_pin {inst kind} {
   foreach term [$inst getITerms] {
@@ -45,11 +103,6 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set dbu [$block getDbUnitsPerMicron]
 foreach {sram root} $sram_clocks {
   set pin [$sram findITerm clk]
   lassign [centre [$pin getBBox]] x y
@@ -78,13 +131,86 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# partition trunk
+# a spine of buffers runs up the central channel to a tap in the channel below each row, which drives that row's
+# two partition clock pins; the spine forks at its middle so that every tap is reached alike
+proc place_clock_buffer {name master x y input} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+if {$partitions ne ""} {
+  set pins {}
+  set rows {}
+  foreach inst $partitions {
+    set pin [$inst findITerm $partition_clock_pin]
+    lassign [centre [$pin getBBox]] pin_x pin_y
+    lappend pins $pin
+    dict lappend rows $pin_y $pin
+  }
+  set tap_ys [lmap y [lsort -integer [dict keys $rows]] {expr {$y / double($dbu) - $channel_width / 2}}]
+  set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+  set root [[$block findBTerm dsp_clk] getNet]
+  set tree_loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
+  set trunk [place_clock_buffer clkbuf_trunk_root $trunk_buffer $spine_x [expr {$core_bottom + 1}] $root]
+  set middle [place_clock_buffer clkbuf_trunk_middle $trunk_buffer $spine_x \
+    [expr {([lindex $tap_ys 1] + [lindex $tap_ys 2]) / 2}] $trunk]
+  set south [place_clock_buffer clkbuf_trunk_south $trunk_buffer $spine_x \
+    [expr {([lindex $tap_ys 0] + [lindex $tap_ys 1]) / 2}] $middle]
+  set north [place_clock_buffer clkbuf_trunk_north $trunk_buffer $spine_x \
+    [expr {([lindex $tap_ys 2] + [lindex $tap_ys 3]) / 2}] $middle]
+  set row [llength $tap_ys]
+  foreach y [lsort -integer [dict keys $rows]] tap_y $tap_ys feed [list $south $south $north $north] {
+    incr row -1
+    set tap [place_clock_buffer clkbuf_trunk_row$row $trunk_buffer $spine_x $tap_y $feed]
+    foreach pin [dict get $rows $y] {
+      $pin connect $tap
+    }
+  }
+
+  # the partitions' registers are clocked at T + I, I from their timing view at the slow corner; delay buffers at
+  # the root of the trunk or of the tree then bring that within half a buffer of the mean arrival at the top
+  # registers that exchange data with them
+  set view [lsearch -inline -glob $::env(LIBERTY) */[[[lindex $partitions 0] getMaster] getName]_*.lib]
+  set insertion [view_insertion $view $clock_max_slew]
+  for {set delays 0} {$delays <= $trunk_delay_limit} {incr delays} {
+    estimate_parasitics -placement
+    set arrival [mean [lmap pin $pins {pin_arrival [get_pins [[$pin getInst] getName]/$partition_clock_pin] ss}]]
+    set neighbours [mean [register_arrivals dsp_clk ss $partition_neighbours]]
+    set gap [expr {$neighbours - $arrival - $insertion}]
+    puts [format "clock tree: partition pins at %.1f ps, insertion %.1f ps, their neighbours at %.1f ps" \
+      $arrival $insertion $neighbours]
+    if {abs($gap) < $trunk_delay_step / 2} break
+    if {$gap > 0} {
+      set early [get_pins clkbuf_trunk_root/A]
+    } else {
+      set early $tree_loads
+    }
+    insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $early -location [list $spine_x [expr {$core_bottom + 1}]] \
+      -buffer_name clkbuf_trunk_delay -net_name clknet_trunk_delay
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_trunk* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # repair
 repair_limits
 detailed_placement
 estimate_parasitics -placement
-if {$timing_repair_cells ne ""} {
-  unset_dont_use $timing_repair_cells
-}
+allow_timing_repair_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -95,5 +221,8 @@ check_stage
 # reports
 estimate_parasitics -placement
 report_stage [file rootname $::env(FLOW_OUTPUT)]
+if {$partitions ne ""} {
+  check_clock_window $partitions
+}
 
 save_stage

@@ -22,3 +22,15 @@ foreach scene {ss ff} {
 }
 report_stage [file dirname $::env(FLOW_OUTPUT)]/11_finish
 check_case_analysis_limits
+
+# clock window of the hierarchy
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    lappend partitions $inst
+  }
+}
+if {$partitions ne ""} {
+  check_clock_window $partitions
+}

@@ -209,7 +209,7 @@ place_edge south [expand_names $pins_south_west] $core_left [expr {$centre - $ce
 place_edge south [expand_names $pins_south_east] [expr {$centre + $centre_half + $pin_centre_pitch}] $core_right
 
 # strips
-# the registers of each strip are held to it by a region, and their logic follows them
+# the registers of each strip are held to it by a region
 proc strip_region {name left bottom right top patterns} {
   global dbu
   set block [ord::get_db_block]
@@ -255,6 +255,39 @@ if {$level eq "top"} {
       [expr {$core_left + $to * ($core_right - $core_left)}] [expr {$first_y - $macro_halo}] $patterns
     incr part
   }
+}
+
+# logic of the strips
+# the netlist is flat and names only its registers, so every other cell joins the strip of the register that it
+# reaches in the fewest steps along its nets; left free, the placer filled the central channel with the logic
+# between the south strip and the partitions, and its wires overflowed that channel many times over
+if {$level eq "top"} {
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL"} {
+      lappend queue $inst
+    }
+  }
+  set joined 0
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach inst $queue {
+      set region [$inst getRegion]
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $strip_logic_fanout} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[$cell getRegion] ne "NULL" || [[$cell getMaster] isBlock]} continue
+          $region addInst $cell
+          lappend next $cell
+          incr joined
+        }
+      }
+    }
+    set queue $next
+  }
+  puts "floorplan: $joined logic cells join the strips"
 }
 
 # taps

@@ -1,5 +1,13 @@
 source flow/common.tcl
 open_stage
+
+# strips
+# the regions have held each strip's cells together through global placement, and they are released now, because
+# repair and clock buffers join no region and could not stand among the cells that they serve
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 
 # repair
@@ -9,9 +17,7 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
-if {$timing_repair_cells ne ""} {
-  unset_dont_use $timing_repair_cells
-}
+allow_timing_repair_cells
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

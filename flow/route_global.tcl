@@ -16,9 +16,7 @@ global_route -congestion_report_file $reports.congestion -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits
-if {$timing_repair_cells ne ""} {
-  unset_dont_use $timing_repair_cells
-}
+allow_timing_repair_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

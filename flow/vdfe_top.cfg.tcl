@@ -36,6 +36,8 @@ set strip_south_parts {
   {0.3 0.7} {u_cfg_fabric.* u_cfg_cdc_dsp.* u_top_regs.* u_mse_mon.* u_rst_dsp.* u_rst_mgmt.* u_rst_dsp_in_mgmt.*}
   {0.7 1.0} {u_cfg_engine.* u_cfg_cdc_mgmt.*}
 }
+# nets of more loads than this, such as the scan enable, lead no logic into a strip
+set strip_logic_fanout 32
 
 # pins, north to south on the west and east edges and west to east on the south edge
 set pin_layer_horizontal M4
@@ -96,5 +98,55 @@ set scan_clocks {dsp_clk 3 mgmt_clk 1}
 set scan_column_width 4.0
 
 # placement
+# the top's nets run long between the strips and the partitions, and two thirds of its routed wire lies on M4 and
+# above, so wires are estimated as M4 rather than as the platform's mean of the lower layers
+set signal_wire_layer M4
 set place_density 0.6
 set setup_margin 0
+
+# clock tree
+# the partitions hang on a trunk of their own, whose root is delayed so that their registers, T after the clock
+# pin plus their own insertion, are clocked with the top registers that exchange data with them
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_slew 45
+set clock_max_skew 25
+# the root of the tree drove its first branch 128 um up the central channel, whose routed wire then slowed its
+# edge to 102 ps
+set clock_buffer_distance 80
+set partition_clock_pin dsp_clk
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_delay_buffer BUFx4_ASAP7_75t_L
+set trunk_delay_step 20
+set trunk_delay_limit 12
+# registers that exchange data with the partitions: the strips, the configuration fabric and the idle sequencers
+set partition_neighbours {u_sym_retime.* u_dec_retime.* u_cfg_fabric.* g_lpi*}
+# the clock budget of the hierarchy: partition pins at T, those registers within a 100 ps window around T + I,
+# and every register by 595 ps
+set clock_pin_limit 250
+set clock_window 100
+set clock_latest 595
+
+# repair after the tree
+# a slew margin of 25% keeps data nets under 75 ps, and a hold margin of 12 ps covers 5 ps more hold uncertainty
+# and the few picoseconds by which flat timing can read hold worse
+set slew_margin 25
+set hold_margin 12
+set case_analysis_ports {scan_en scan_mode}
+
+# routing
+set clock_routing_layers M5-M7
+set route_adjustments {
+  M2-M3 0.3
+  M4-M7 0.15
+}
+
+# fill
+# each threshold voltage has its own fill cells, which continue its implant beside its cells
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

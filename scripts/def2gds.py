@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -32,7 +33,8 @@ def main():
     technology = db.Technology()
     technology.load(args.layers)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # the reader takes relative LEF paths from the DEF's folder
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(args.def_file, options)
