@@ -1220,7 +1220,7 @@ module vdfe_tb;
   endtask
 
   // a set switch with a coefficient write to that set close behind it
-  task automatic switch_with_write(input int p, input int slot, input logic [2:0] set, input int word, input logic [63:0] value);
+  task automatic switch_with_write(input int p, input logic [2:0] set, input int word, input logic [63:0] value);
     lock_cfg();
     build_packet(4'(p), 1'b1, SET_SWITCH, 1, {253'h0, set});
     push_packet();
@@ -1336,7 +1336,7 @@ module vdfe_tb;
     set = sym_line(0, 0)[50:48];
     word = 21 * int'(set) + 19;
     original = coef_memory[word];
-    switch_with_write(5, 0, set, word, ~original);
+    switch_with_write(5, set, word, ~original);
     play_line[5] = 1;
     wait_dsp(64);
     start_cases();
@@ -1363,10 +1363,18 @@ module vdfe_tb;
         prepare_port(p, 2);
     end
     wait_dsp(64);
-    pause_before[1] = 53;
+    pause_before[1] = valid_before_idle(0) - 100;
     pause_before[6] = 150;
     drain_before_idle[1] = 1'b1;
     quiet_keep[1] = 1'b1;
+
+    // the other ports capture from their first symbol up to their own idle entry
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1 && p != 6) begin
+        drain_before_idle[p] = 1'b1;
+        expect_access(4'(p), 1'b1, CAPTURE_START, 1, '0, STATUS_OK, response);
+      end
+    end
     start_cases();
 
     // capture ended by idle entry after 100 symbols
@@ -1404,6 +1412,14 @@ module vdfe_tb;
     expect_register(4'd6, CAPTURE_STATUS, 32'hFFFF_FFFF, 32'h0100_0002, "capture done");
     compare_capture(6, first, 0, 256);
     finish_ports();
+    first = valid_before_idle(2);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1 && p != 6) begin
+        expect_register(4'(p), CAPTURE_STATUS, 32'hFFFF_FFFF, {7'h0, 9'(first), 16'h0004}, "capture ended by the case's idle entry");
+        compare_capture(p, 0, 0, 2);
+        compare_capture(p, 0, first - 2, 2);
+      end
+    end
   endtask
 
   task automatic play_packet_file();
@@ -1612,8 +1628,6 @@ module vdfe_tb;
   // management reset with a request at several points of its way
   task automatic mgmt_reset_trial(input int trial, input int offset);
     response_t response;
-    logic [255:0] words;
-    int fell;
     lock_cfg();
     case (trial % 4)
       0: begin
@@ -1819,6 +1833,18 @@ module vdfe_tb;
     int count;
     count = 0;
     for (int i = 0; i < lines; i++) begin
+      if (sym_line(slot, i)[63:60] == 4'h0 && sym_line(slot, i)[48])
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int valid_before_idle(input int slot);
+    int count;
+    count = 0;
+    for (int i = 0; i < SLOT_LINES; i++) begin
+      if (sym_line(slot, i)[63:60] == 4'h2 || sym_line(slot, i)[63:60] == 4'hF)
+        return count;
       if (sym_line(slot, i)[63:60] == 4'h0 && sym_line(slot, i)[48])
         count++;
     end
@@ -2091,7 +2117,7 @@ module vdfe_tb;
     end
 
     // busy cases on a port without traffic
-    switch_with_write(1, 0, 3'd5, 105 + 19, 64'hE47F_F7FF_7FF7_FF7F);
+    switch_with_write(1, 3'd5, 105 + 19, 64'hE47F_F7FF_7FF7_FF7F);
     expect_register(4'd1, SET_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "switch pending");
     expect_access(4'd1, 1'b1, SET_SWITCH, 1, {224'h0, 32'h0000_0002}, STATUS_BUSY, response);
     expect_access(4'd1, 1'b1, SET_SWITCH, 1, {224'h0, 32'h0000_0006}, STATUS_ADDR, response);
@@ -2184,6 +2210,29 @@ module vdfe_tb;
       end
     end
     expect_register(TOP, MSE_CTRL, 32'hFFFF_FFFF, 32'h0000_0005, "MSE_CTRL stopped");
+
+    // a capture to completion on every other port
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1 && p != 6)
+        plain_hold[p] = 1'b1;
+    end
+    wait_drained(0);
+    settle();
+    for (int p = 0; p < PORTS; p++) begin
+      from[p] = out_total[p];
+      if (p != 1 && p != 6)
+        expect_access(4'(p), 1'b1, CAPTURE_START, 1, '0, STATUS_OK, response);
+    end
+    for (int p = 0; p < PORTS; p++)
+      plain_hold[p] = (p == 6);
+    wait_dsp(300);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1 && p != 6) begin
+        expect_register(4'(p), CAPTURE_STATUS, 32'hFFFF_FFFF, 32'h0100_0002, "capture after 256 symbols");
+        compare_capture(p, from[p], 0, 2);
+        compare_capture(p, from[p], 254, 2);
+      end
+    end
 
     // wake of port 6 commits its switch and starts its capture
     count = plain_tail[6];
