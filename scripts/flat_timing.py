@@ -32,7 +32,8 @@ STRUCTURE = [
     ("partitions", "equal", len(PARTITIONS), "partitions linked from their netlist"),
     ("sram_clock_pins", "equal", 2 * len(PARTITIONS), "SRAM clock pins"),
     ("unlinked_cells", "max", 0, "cells without a timing view"),
-    ("unannotated_nets", "max", 0, "loaded nets without parasitics"),
+    ("nets_missing_from_spef", "max", 0, "nets missing from their level's parasitics"),
+    ("unannotated_nets", "max", 0, "loaded nets the timer left without parasitics"),
     ("unclocked_registers", "max", 0, "registers without a clock"),
 ]
 COUNTS = {name for name, _, _, _ in STRUCTURE}

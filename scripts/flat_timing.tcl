@@ -54,6 +54,48 @@ foreach instance $partitions {
   read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
 }
 
+# every net of a level that joins two or more pins must stand in that level's own file, because the timer counts a
+# net that crosses a partition edge as annotated when either side has parasitics
+proc spef_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line index name} [regexp -all -inline -line {^(\*\d+) (\S+)$} $text] {
+    dict set names $index $name
+  }
+  set nets {}
+  foreach {line net} [regexp -all -inline -line {^\*D_NET (\S+) } $text] {
+    if {[dict exists $names $net]} {
+      set net [dict get $names $net]
+    }
+    dict set nets [regsub -all {\\(.)} $net {\1}] 1
+  }
+  return $nets
+}
+
+proc missing_nets {file nets prefix} {
+  set described [spef_nets $file]
+  set missing {}
+  foreach net $nets {
+    set name [string range [get_full_name $net] [string length $prefix] end]
+    set pins [llength [get_pins -quiet -of_objects $net]]
+    incr pins [llength [get_ports -quiet -of_objects $net]]
+    if {$prefix ne "" && [get_pins -quiet $prefix$name] ne ""} {
+      incr pins
+    }
+    if {$pins > 1 && ![dict exists $described $name]} {
+      lappend missing $prefix$name
+    }
+  }
+  return $missing
+}
+
+set missing [missing_nets $::env(FLAT_TOP_SPEF) [get_nets *] ""]
+set copy [lindex $partitions 0]
+lappend missing {*}[missing_nets $::env(FLAT_PARTITION_SPEF) [get_nets $copy/*] $copy/]
+puts $figures "nets_missing_from_spef [llength $missing] [lrange $missing 0 4]"
+
 # a driver counts as unannotated only where its net has a load, since repair leaves a few dangling outputs
 report_parasitic_annotation -report_unannotated > $reports/annotation.txt
 set file [open $reports/annotation.txt]
