@@ -37,13 +37,12 @@ set_output_delay {*}$outside -max 778 $port_outputs
 set_output_delay {*}$outside -min 0 $port_outputs
 
 # scan chains
-# the chains only move data in the shift mode, where their ports are timed. Here the ports are given the clock so
-# that they count as synchronous pins, and their paths are cut.
+# the chains only move data in the shift mode. Here the inputs keep a timed path into the first flop of each chain,
+# so that no scan input pin is left unconstrained, and the outputs are cut.
 set_input_delay {*}$outside -max 555 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 555 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# no chain shifts in the functional mode, as scan_en is held low. The equivalence proof with scan_en low shows that
-# no functional register depends on scan_in, and scan_out carries no functional value.
-set_false_path -from [get_ports scan_in*]
+# scan_out carries no functional value, because no chain shifts while scan_en is held low. The equivalence proof
+# with scan_en low shows that no functional register depends on the chains.
 set_false_path -to [get_ports scan_out*]

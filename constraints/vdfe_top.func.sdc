@@ -54,8 +54,8 @@ set_output_delay {*}$mgmt_outside -max 1800 $cfg_outputs
 set_output_delay {*}$mgmt_outside -min 0 $cfg_outputs
 
 # scan chains
-# the chains only move data in the shift mode, where their ports are timed. Here each port is given its chain's
-# clock so that it counts as a synchronous pin, and its paths are cut.
+# the chains only move data in the shift mode. Here each port is given its chain's clock, the inputs keep a timed
+# path into the first flop of each chain, so that no scan input pin is left unconstrained, and the outputs are cut.
 set mgmt_chain 35
 for {set chain 0} {$chain < 36} {incr chain} {
     set outside [expr {$chain == $mgmt_chain ? $mgmt_outside : $dsp_outside}]
@@ -64,9 +64,8 @@ for {set chain 0} {$chain < 36} {incr chain} {
     set_output_delay {*}$outside -max 555 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
-# no chain shifts in the functional mode, as scan_en is held low. The equivalence proof with scan_en low shows that
-# no functional register depends on scan_in, and scan_out carries no functional value.
-set_false_path -from [get_ports scan_in*]
+# scan_out carries no functional value, because no chain shifts while scan_en is held low. The equivalence proof
+# with scan_en low shows that no functional register depends on the chains.
 set_false_path -to [get_ports scan_out*]
 
 # resets
