@@ -303,7 +303,7 @@ module vdfe_tb;
       rx_taken++;
       rx_last_taken_cycle = mgmt_cycle;
     end
-    if (tx_valid_seen && cfg_tx_ready) begin
+    if (tx_valid_seen && cfg_tx_ready && mgmt_judge) begin
       tx_header_pending = 1'b0;
       tx_log.push_back(tx_data_seen);
       receive_word(tx_data_seen);
@@ -333,7 +333,7 @@ module vdfe_tb;
       if (tx_valid_seen && tx_state == 0 && (^cfg_tx_data === 1'bx))
         fail("cfg_tx_data unknown in a response header");
     end
-    if (tx_valid_seen && tx_state == 0 && !tx_header_pending) begin
+    if (mgmt_judge && tx_valid_seen && tx_state == 0 && !tx_header_pending) begin
       tx_header_pending = 1'b1;
       tx_header_cycle = mgmt_cycle;
     end
