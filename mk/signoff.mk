@@ -18,7 +18,8 @@ coverage:
 early-port: build/vdfe_port/6_stitch.odb
 	signoff run signoff/vdfe_port.toml --early build/vdfe_port/6_stitch.def -j $(THREADS) --out $(SIGNOFF_CI)/early_port
 
-early-top: build/vdfe_top/1_synth.v
+# the top's corners read every timing view of the partition
+early-top: build/vdfe_top/1_synth.v build/vdfe_port/vdfe_port_tt.lib build/vdfe_port/vdfe_port_ff.lib
 	signoff run signoff/vdfe_top.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/early_top
 
 # figures that sign-off does not measure

@@ -61,6 +61,12 @@ name = "cfg_ack_*"
 modes = ["func"]
 output_ns = [0.0, 0.778]
 
+# the scan inputs are timed in the functional mode too, against the same clock as in the top
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

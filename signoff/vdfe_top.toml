@@ -6,6 +6,12 @@ synth = "build/vdfe_top/1_synth.v"
 def = "build/vdfe_top/final.def"
 gds = "build/vdfe_top/final.gds"
 
+# the scan inputs are timed in the functional mode too, against their chain's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdfe_top.func.sdc"]
