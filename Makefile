@@ -166,6 +166,33 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 $(eval $(call stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB)))
 $(eval $(call late_stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS),$(KIT_LIBERTY_FAST) $(PORT)/vdfe_port_ff.lib,$(PORT)/final.gds))
 
+# top views for chip integration, each corner's timing in a session of its own
+TOP_VIEWS_LEF := $(TOP)/vdfe_top.lef
+TOP_VIEWS_LIBS := $(TOP)/vdfe_top_ss.lib $(TOP)/vdfe_top_tt.lib $(TOP)/vdfe_top_ff.lib
+$(TOP)/views.hash: $(TOP)/final.odb tools/stage.tcl flow/common.tcl flow/abstract.tcl flow/timing_view.tcl $(TOP_SDC) \
+  $(PORT_VIEWS_LIBS) FORCE
+	$(call hash)
+$(TOP_VIEWS_LEF): $(TOP)/views.hash
+	$(call layout,abstract,$(TOP)/final.odb)
+$(TOP_VIEWS_LIBS): $(TOP)/views.hash
+	$(call layout,timing_view,$(TOP)/final.odb)
+$(TOP)/vdfe_top_tt.lib: LIBERTY = $(KIT_LIBERTY_TYPICAL) $(PORT)/vdfe_port_tt.lib
+$(TOP)/vdfe_top_ff.lib: LIBERTY = $(KIT_LIBERTY_FAST) $(PORT)/vdfe_port_ff.lib
+
+# hand-off to chip integration: GDS, LEF, Liberty, netlist, parasitics and constraints of both levels
+HANDOFF := build/handoff
+handoff: $(PORT)/final.gds $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS) $(TOP)/final.gds $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/vdfe_port $(HANDOFF)/vdfe_top
+	cp $(PORT)/final.gds $(HANDOFF)/vdfe_port/vdfe_port.gds
+	cp $(PORT)/final.v $(HANDOFF)/vdfe_port/vdfe_port.v
+	cp $(PORT)/final.spef $(HANDOFF)/vdfe_port/vdfe_port.spef
+	cp $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS) constraints/vdfe_port.func.sdc constraints/vdfe_port.shift.sdc $(HANDOFF)/vdfe_port/
+	cp $(TOP)/final.gds $(HANDOFF)/vdfe_top/vdfe_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/vdfe_top/vdfe_top.v
+	cp $(TOP)/final.spef $(HANDOFF)/vdfe_top/vdfe_top.spef
+	cp $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS) constraints/vdfe_top.func.sdc constraints/vdfe_top.shift.sdc $(HANDOFF)/vdfe_top/
+
 # equivalence of the netlist that the placement flow leaves
 $(PORT)/eqcheck.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb tools/eqcheck_job.py FORCE
 	$(call hash)
@@ -190,8 +217,9 @@ synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/7_dpl.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds $(TOP)/layout.png
+views-top: $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)
 eqcheck-port: $(PORT)/eqcheck.pass
 ci: model bench mutants gpl-port eqcheck-port early-port early-top check-floorplan
 
 .PHONY: synth-port gpl-port place-port route-port gds-port views-port eqcheck-port synth-top place-top route-top \
-  gds-top check-floorplan ci
+  gds-top views-top handoff check-floorplan ci
