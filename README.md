@@ -1,0 +1,90 @@
+# Moville-VDFE
+
+Moville-VDFE is the joint four-pair vector decision-feedback detector of an
+octal multi-gigabit twisted-pair PHY, built in ASAP7 for a 900 MHz DSP clock.
+Each of the eight `vdfe_port` partitions decides one port's four pairs in a
+programmed order, one PAM16 symbol vector per cycle, with ten postcursor taps
+per pair, lookahead on the first tap and QR-ordered FEXT cancellation between
+the pairs. Each partition holds a 128x64 SRAM of feedback sets and a 256x64
+capture SRAM. The top, `vdfe_top`, adds the in-band configuration packet engine
+on the management clock, the bus retiming, low-power-idle sequencing and a
+mean-squared-error monitor. The block is hardened as one partition placed eight
+times under the top: about 258,000 cells and 16 SRAMs.
+
+<img src="runs/vdfe_top.png" width="360" alt="vdfe_top layout">
+
+The specification is `doc/specification.rst`, the ports, registers and packet
+format are in `doc/interface.rst`, the review of the plan is
+`doc/design_review.rst` and the notes for chip integration are
+`doc/integration.rst`.
+
+## Status
+
+Neither level is signed off yet. The figures below come from the layouts of
+commit 0e0598f (partition layout of run P2, top layout of run T2) and the
+bench of commit a6e0040; each names its run in `runs/`.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps (sign-off) | SO1 | met |
+| hold, partition, FF | 0 ps | +11.5 ps (sign-off) | SO1 | met |
+| setup / hold, top, SS / FF | 0 ps | +108.0 / +9.8 ps (flow) | T2 | met in the flow, no sign-off yet |
+| flat setup / hold across both levels | 0 ps | +37.6 ps SS / +9.8 ps FF | F1 | met |
+| clock skew over both levels | 100 ps | 29.1 ps SS, 19.3 ps FF | F1 | met |
+| insertion delay through the hierarchy | 595 ps | 382.2 ps SS | F1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps at SS | F1 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | bench workload | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | bench workload | met |
+| standard-cell power, all ports quiet, over full load | 15% | 2.21% (estimate, placed top) | `signoff/pending` | estimate only |
+| SLVT share | 28% of cells | 1.7% over both levels | T2 | met |
+| partition utilization at placement | 53% | 53.3% | P2 | met |
+| channels between partitions | 12 um | 9.7 to 9.9 um | T2 | met |
+| max transition on data nets | 100 ps | passed (sign-off electrical) | SO1 | met in the partition |
+| static IR drop, partition / top | 0.4% / 1.6% | see SO1 / not run | SO1 | open at the top |
+| DRC and LVS | no error beyond a stock block's | partition passed LVS | SO1 | open at the top |
+| coverage of lines and branches | 90% | 99.15% lines, 97.6% branches | M1 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | M1 | met |
+| cells per partition / top | about 26,000 / 14,000 | 29,128 / 24,875 placed | P2, T2 | recorded |
+
+What is open is listed with its figure in `signoff/pending`. The B0 stepping
+has not been started. Figures that involve the SRAM paths rest on the kit's
+typical-only SRAM timing views and are estimates.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off: only a
+SIGNOFF PASS at every level signs the block off. Synthesis, layout, simulation
+and equivalence run in the tools named in `tools/README.rst`, with the versions
+used. OpenROAD, KLayout, Verilator, Python 3, make, jq and ImageMagick serve the
+pictures, the GDS merge and the scripts. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
+
+## Building and testing
+
+The test command is `make ci`, which CI runs through `.ci/run`: the model's
+self-checks, the testbench through sign-off's bench check, the mutant check,
+the partition flow through scan stitching with its stage checks, equivalence of
+that netlist with the RTL, sign-off's early checks of both levels and the
+floorplan check of both levels.
+
+`make route-port gds-port views-port route-top gds-top` builds both levels to
+GDS and the partition's hand-off views; each stage keeps a checkpoint in
+`build/` and is redone only when the content of its inputs changes. The
+project's own checks are `make flat` (flat timing across both levels),
+`make scan-shift-port scan-shift-top` (every scan chain),
+`make xcheck-port xcheck-top` (no unknown control output after reset),
+`make check-floorplan`, `make slvt-share` and `make idle-power`.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | RTL, one module per file; `rtl/models/` simulation models of the SRAM macros and kit cells |
+| `tb/` | top-level testbench |
+| `model/` | reference model and the generator of `tests/cases/` |
+| `tests/` | generated vectors, scan-shift and reset-check benches |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout scripts and settings by level |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `scripts/` | own checks, GDS merge and pictures |
+| `tools/` | everything that names a particular tool |
+| `doc/` | specification, interface, review, integration notes |
+| `runs/` | run table, run records and layout pictures |
