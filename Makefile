@@ -219,7 +219,15 @@ route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds $(TOP)/layout.png
 views-top: $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)
 eqcheck-port: $(PORT)/eqcheck.pass
-ci: model bench mutants gpl-port eqcheck-port early-port early-top check-floorplan
+ci: model bench mutants coverage gpl-port eqcheck-port early-port early-top check-floorplan
+
+# every level to GDS, the sign-off command on each, then the project's own checks; outside CI
+signoff: gds-port views-port gds-top views-top
+	signoff run signoff/vdfe_port.toml -j $(THREADS); port=$$?; \
+	  signoff run signoff/vdfe_top.toml -j $(THREADS); top=$$?; \
+	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share idle-power; \
+	  own=$$?; \
+	  test $$port -eq 0 -a $$top -eq 0 -a $$own -eq 0
 
 .PHONY: synth-port gpl-port place-port route-port gds-port views-port eqcheck-port synth-top place-top route-top \
-  gds-top views-top handoff check-floorplan ci
+  gds-top views-top handoff check-floorplan ci signoff

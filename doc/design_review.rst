@@ -10,8 +10,8 @@ plan was fixed as stated below, and the specification describes the fixed
 design.
 
 The last column names the testbench run (a plusarg of the top-level testbench)
-or the run that covers each row. A row marked planned names a test or run that
-does not exist yet.
+or the run that covers each row; the runs are recorded in the run table of
+``runs/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ does not exist yet.
      - serious
      - Levels at 128v - 960 and a slicer on [-1024, 1023], which leave 1,087
        LSB of headroom above the outer level.
-     - ``+test=headroom`` (planned)
+     - ``+test=headroom``
    * - R2
      - Reordering (A, B, C, D) to (B, A, C, D) feeds the decisions of A into the
        taps and select of B, and a cleared history entry reads as the lowest
@@ -40,7 +40,7 @@ does not exist yet.
        an unoffset seventeenth candidate for an invalid previous decision, and
        invalidation only of lanes whose pair changes. Handing history to a pair
        that moves later is listed as a limitation.
-     - ``+test=reorder`` (planned)
+     - ``+test=reorder``
    * - R3
      - A capture stopped by idle entry after 100 symbols leaves a read of
        capture word 0 waiting forever, with every later request queued behind
@@ -49,7 +49,7 @@ does not exist yet.
      - A capture read during a capture is answered BUSY at once, idle entry and
        a DSP reset end a capture with a status bit, and both SRAMs and their
        controllers run on the configuration clock gate.
-     - ``+test=capture_idle`` (planned)
+     - ``+test=capture_idle``
    * - R4
      - One flipped bit in a length field makes the engine take the following
        headers as data and swallow the packets behind them. A misframed packet
@@ -58,7 +58,7 @@ does not exist yet.
      - A header with a sync pattern and its own CRC-8, a length bound, and a
        hunt for the next valid header after every error, starting with the
        words that followed a failed header.
-     - ``+test=framing`` (planned)
+     - ``+test=framing``
    * - R5
      - A management reset while the DSP half of the crossing holds a request
        lets the old answer be taken for the first request after the reset.
@@ -66,7 +66,7 @@ does not exist yet.
      - The DSP half finishes the old access and drops its answer through the
        handshake, and ``cfg_rx_ready`` stays low until the synchronized
        acknowledge and busy flags are both clear.
-     - ``+test=mgmt_reset`` (planned)
+     - ``+test=mgmt_reset``
    * - R6
      - A symbol every ten cycles keeps the partition busy, so quiet never
        rises, and a symbol taken just before the gate closes comes out after
@@ -76,7 +76,7 @@ does not exist yet.
      - The input is closed first and dropped symbols are counted, quiet waits
        until the input register, the partition and the output register are
        empty, and the input opens only after the wake wait.
-     - ``+test=idle`` (planned)
+     - ``+test=idle``
    * - R7
      - With one trunk, the west strip registers of port 0 are clocked about
        30 ps after the partition clock pin and the partition registers a whole
@@ -86,7 +86,7 @@ does not exist yet.
      - Latency budgets by register group: T at most 250 ps to each partition
        pin, I at most 250 ps inside, and the top registers that exchange data
        with a partition within 50 ps of T + I.
-     - flat timing script ``scripts/flat_timing.tcl`` at SS and FF (planned)
+     - flat timing script ``scripts/flat_timing.tcl`` at SS and FF, run F1
    * - R8
      - With M7 straps fed at one point per 40 um tile, one strap carries about
        0.8 mA over 31 um at 0.74 ohm/um, about 18 mV or 2.6%, which exceeds the
@@ -104,8 +104,8 @@ does not exist yet.
      - Candidate sums registered before saturation and one slicer after the
        select, SLVT cells by slack on the loop cones only, and multiplexed
        precomputed multiples if the SLVT share exceeds 20%.
-     - placed timing of ``vdfe_port`` at SS and the SLVT share script
-       (planned)
+     - placed timing of ``vdfe_port`` at SS (run P2) and the SLVT share
+       script ``scripts/slvt_share.py`` (run T2)
    * - R10
      - About 3,700 scan flops and 22,000 other cells need about 3,600 um2,
        which fills a 125 x 62.5 um partition to 60% instead of 53%.
@@ -113,7 +113,7 @@ does not exist yet.
      - The partition is sized from the first scan-swapped synthesis, first
        estimate 133 x 66.5 um, and the top floorplan takes the size as a
        parameter.
-     - CI floorplan check ``scripts/check_floorplan.py`` (planned)
+     - CI floorplan check ``scripts/check_floorplan.py``
    * - R11
      - Read as width to height, 1:2 partitions in two columns give a top about
        twice as tall as wide.
@@ -129,7 +129,7 @@ does not exist yet.
      - serious
      - The idle sequencer pulses a history clear after the drain, while the
        clock still runs, and every lane starts the wake with no history.
-     - ``+test=idle`` (planned)
+     - ``+test=idle``
    * - C2
      - A reset synchronizer output with asynchronous assertion, used directly
        as a synchronous reset, reaches the registers at an untimed moment, so
@@ -138,7 +138,7 @@ does not exist yet.
      - Two plain flops follow the synchronizer, and every synchronous reset is
        taken from the last of them.
      - reset-structure check in the crossing sign-off check, and
-       ``+test=dsp_reset`` (planned)
+       ``+test=dsp_reset``
    * - C3
      - A DSP reset while an access is in flight clears the DSP half of the
        crossing, and the management half then waits forever for an
@@ -147,7 +147,7 @@ does not exist yet.
      - The DSP reset is synchronized into the management domain. A waiting
        access then completes with RESET, and new accesses complete with RESET
        at once.
-     - ``+test=dsp_reset`` (planned)
+     - ``+test=dsp_reset``
    * - C4
      - Resetting the DSP half of the crossing with the management reset leaves
        the fabric and the partition running, and their late acknowledge of the
@@ -156,7 +156,7 @@ does not exist yet.
      - The DSP half is not reset by the management reset. Its busy and
        acknowledge flags are synchronized back, and a new request starts only
        when both are clear.
-     - ``+test=mgmt_reset`` (planned)
+     - ``+test=mgmt_reset``
    * - C5
      - Counted from the ``dsp_clk`` pin, the 555 ps output delay and 33 ps of
        uncertainty leave 523 ps, which an output register clocked up to 595 ps
@@ -165,4 +165,4 @@ does not exist yet.
      - Port delays count from the mean clock arrival at the port registers, as
        the sign-off timing does, and the canceller and decoder clocks are
        aligned to that arrival.
-     - flat timing script ``scripts/flat_timing.tcl`` at SS and FF (planned)
+     - flat timing script ``scripts/flat_timing.tcl`` at SS and FF, run F1

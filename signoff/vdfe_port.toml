@@ -99,3 +99,7 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+[[retimed]]
+registers = ["u_datapath.*"]
+reason = "the datapath's register arrays have ranges that do not start at 0 (history, taps, candidate carries, the sample, fresh and decision lines), and their bits are numbered differently by the RTL reading and by synthesis, so registers cannot be paired by name; make eqcheck-port proves the stitched netlist equal to the RTL, and equiv holds the final netlist to the synthesized one"

@@ -63,7 +63,7 @@ pictures, the GDS merge and the scripts. The ASAP7 platform is read from
 
 The test command is `make ci`, which CI runs through `.ci/run`: the model's
 self-checks, the testbench through sign-off's bench check, the mutant check,
-the partition flow through scan stitching with its stage checks, equivalence of
+the coverage check, the partition flow through scan stitching with its stage checks, equivalence of
 that netlist with the RTL, sign-off's early checks of both levels and the
 floorplan check of both levels.
 
@@ -73,7 +73,10 @@ GDS and the partition's hand-off views; each stage keeps a checkpoint in
 project's own checks are `make flat` (flat timing across both levels),
 `make scan-shift-port scan-shift-top` (every scan chain),
 `make xcheck-port xcheck-top` (no unknown control output after reset),
-`make check-floorplan`, `make slvt-share` and `make idle-power`.
+`make check-floorplan`, `make slvt-share` and `make idle-power`. `make signoff`
+builds both levels to GDS with their views, runs the sign-off command on the
+partition and then on the top, and then every one of the project's own checks;
+it fails if any of them does.
 
 | Folder | Contents |
 |---|---|
