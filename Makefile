@@ -222,7 +222,7 @@ eqcheck-port: $(PORT)/eqcheck.pass
 ci: model bench mutants coverage gpl-port eqcheck-port early-port early-top check-floorplan
 
 # every level to GDS, the sign-off command on each, then the project's own checks; outside CI
-signoff: gds-port views-port gds-top views-top
+signoff: gds-port views-port gds-top views-top check-power-sources
 	signoff run signoff/vdfe_port.toml -j $(THREADS); port=$$?; \
 	  signoff run signoff/vdfe_top.toml -j $(THREADS); top=$$?; \
 	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share idle-power; \

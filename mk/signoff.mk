@@ -30,6 +30,15 @@ slvt-share: build/vdfe_top/final.def build/vdfe_port/final.def
 power-sources: build/vdfe_top/7_dpl.odb
 	python3 scripts/power_sources.py build/vdfe_top/7_dpl.def signoff/vdfe_top.sources.toml
 
+# the committed feed points must be those of the current power grid
+POWER_SOURCES ?= signoff/vdfe_top.sources.toml
+check-power-sources: build/vdfe_top/7_dpl.odb
+	mkdir -p build/power_sources
+	python3 scripts/power_sources.py build/vdfe_top/7_dpl.def build/power_sources/sources.toml
+	diff -q $(POWER_SOURCES) build/power_sources/sources.toml >/dev/null \
+	  || { echo "power sources: FAIL: $(POWER_SOURCES) is not the grid's, run make power-sources"; exit 1; }
+	@echo "power sources: PASS: $(POWER_SOURCES) matches the grid"
+
 # power of the flat design in the workload's two windows, from the sign-off runs of both levels
 IDLE_POWER := build/idle_power
 IDLE_NETLISTS ?= build/signoff/vdfe_port/layout/final.v build/signoff/vdfe_top/layout/final.v
@@ -56,4 +65,4 @@ idle-power: $(IDLE_POWER)/workload.vcd
 	  --sdc constraints/vdfe_top.func.sdc --spef $(IDLE_TOP_SPEF) \
 	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(IDLE_PORT_SPEF)) --out $(IDLE_POWER)
 
-.PHONY: bench mutants coverage early-port early-top slvt-share power-sources idle-power
+.PHONY: bench mutants coverage early-port early-top slvt-share power-sources check-power-sources idle-power
