@@ -253,6 +253,14 @@ def baud_case(num_taps):
 
     feedback_set, channel = channel_set(rng, random_order(rng), taps, random_matrix(rng), 4, num_taps)
     case.store(2, feedback_set, channel)
+
+    # tap 3 is the last active tap at a count of 3, and is kept well away from
+    # zero so that every residual shows whether it was applied
+    strong = [list(row) for row in taps]
+    for row in strong:
+        row[3] = rng.choice((-1, 1)) * rng.randint(96, TAP_LIMITS[3])
+    feedback_set, channel = channel_set(rng, random_order(rng), strong, random_matrix(rng), 3, num_taps)
+    case.store(3, feedback_set, channel)
     feedback_set, channel = channel_set(rng, random_order(rng), taps, random_matrix(rng), 1, num_taps)
     case.store(4, feedback_set, channel)
     feedback_set, channel = channel_set(rng, random_order(rng), taps, random_matrix(rng), 0, num_taps)
@@ -261,6 +269,9 @@ def baud_case(num_taps):
 
     case.switch(2)
     case.traffic(320, baud=True, extra=0.05, burst=0.01, impulses=2)
+
+    case.switch(3)
+    case.traffic(120, baud=True, extra=0.05)
 
     case.switch(4)
     case.traffic(80, baud=True, extra=0.05)

@@ -1310,7 +1310,7 @@ module vdfe_tb;
   endtask
 
   task automatic run_baud();
-    run_mixed("baud", 8'hFF, "reset_state", 60000);
+    run_mixed("baud", 8'hFF, "reset_state", 80000);
   endtask
 
   task automatic run_headroom();
