@@ -225,7 +225,7 @@ ci: model bench mutants coverage gpl-port eqcheck-port early-port early-top chec
 signoff: gds-port views-port gds-top views-top check-power-sources
 	signoff run signoff/vdfe_port.toml -j $(THREADS); port=$$?; \
 	  signoff run signoff/vdfe_top.toml -j $(THREADS); top=$$?; \
-	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share idle-power; \
+	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share bench idle-power; \
 	  own=$$?; \
 	  test $$port -eq 0 -a $$top -eq 0 -a $$own -eq 0
 

@@ -95,7 +95,7 @@ or the run that covers each row; the runs are recorded in the run table of
      - Feed points on every M7 strap at each crossing of the chip grid's M8
        straps at a 20 um pitch, stated as a requirement on the chip grid, and
        the limit split as 0.4% partition and 1.6% top.
-     - sign-off ir check of ``vdfe_top`` (planned)
+     - sign-off ir check of ``vdfe_top``, run ST2
    * - R9
      - The tap-2 loop in LVT cells at SS, with sixteen slicers inside, takes
        about 1,121 ps before wires against a 1,111 ps period. Splitting the

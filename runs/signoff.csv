@@ -1,0 +1,38 @@
+name,figure,value
+vdfe_port,bench_full_end_ns,30660
+vdfe_port,bench_full_start_ns,30215
+vdfe_port,bench_latency_cycles,12
+vdfe_port,bench_quiet_end_ns,32642
+vdfe_port,bench_quiet_start_ns,32197
+vdfe_port,bench_symbols_per_kcycle,1000
+vdfe_port,cell_area_um2,4315.52
+vdfe_port,core_area_um2,9810.59
+vdfe_port,die_area_um2,10268.8
+vdfe_port,excepted_endpoints,4
+vdfe_port,exceptions,3
+vdfe_port,hold_slack_ns,0.011481
+vdfe_port,period_ns,1.111
+vdfe_port,power_mw,17.701
+vdfe_port,setup_slack_ns,0.039808
+vdfe_port,synth_cells,19842
+vdfe_port,timed_endpoints,22762
+vdfe_port,wire_length_um,129027
+vdfe_top,bench_full_end_ns,30660
+vdfe_top,bench_full_start_ns,30215
+vdfe_top,bench_latency_cycles,12
+vdfe_top,bench_quiet_end_ns,32642
+vdfe_top,bench_quiet_start_ns,32197
+vdfe_top,bench_symbols_per_kcycle,1000
+vdfe_top,cell_area_um2,3418.22
+vdfe_top,core_area_um2,113350
+vdfe_top,die_area_um2,114810
+vdfe_top,excepted_endpoints,398
+vdfe_top,exceptions,16
+vdfe_top,hold_slack_ns,0.009634
+vdfe_top,max_delays_ns,1.111
+vdfe_top,period_ns,1.111
+vdfe_top,power_mw,153.8
+vdfe_top,setup_slack_ns,0.098361
+vdfe_top,synth_cells,11653
+vdfe_top,timed_endpoints,15527
+vdfe_top,wire_length_um,390193

@@ -20,35 +20,51 @@ format are in `doc/interface.rst`, the review of the plan is
 
 ## Status
 
-Neither level is signed off yet. The figures below come from the layouts of
-commit 0e0598f (partition layout of run P2, top layout of run T2) and the
-bench of commit a6e0040; each names its run in `runs/`.
+Both levels are signed off by the sign-off command. The partition `vdfe_port`
+gave SIGNOFF PASS in run SO3 at commit 5cd765b, and the top `vdfe_top` gave
+SIGNOFF PASS in run ST2 at commit e9a532a, with the bench that preceded the
+3-tap set of the baud case; the top's run on the current bench is ST3. The
+layouts of both levels are those of runs P2 and T2 to the picosecond, rebuilt
+from committed sources, and the project's own checks pass on them (run SC1).
+Each figure names its run in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps (sign-off) | SO1 | met |
-| hold, partition, FF | 0 ps | +11.5 ps (sign-off) | SO1 | met |
-| setup / hold, top, SS / FF | 0 ps | +108.0 / +9.8 ps (flow) | T2 | met in the flow, no sign-off yet |
+| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | SO3 | met |
+| hold, partition, FF | 0 ps | +11.5 ps | SO3 | met |
+| setup / hold, top, SS / FF | 0 ps | +98.4 / +9.6 ps | ST2 | met |
 | flat setup / hold across both levels | 0 ps | +37.6 ps SS / +9.8 ps FF | F1 | met |
 | clock skew over both levels | 100 ps | 29.1 ps SS, 19.3 ps FF | F1 | met |
 | insertion delay through the hierarchy | 595 ps | 382.2 ps SS | F1 | met |
 | T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps at SS | F1 | met |
-| latency, symbol in to decisions out | 13 cycles | 12 cycles | bench workload | met |
-| throughput | 1000 vectors per 1000 cycles | 1000 | bench workload | met |
-| standard-cell power, all ports quiet, over full load | 15% | 2.21% (estimate, placed top) | `signoff/pending` | estimate only |
-| SLVT share | 28% of cells | 1.7% over both levels | T2 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | SO3, ST2 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | SO3, ST2 | met |
+| standard-cell power, all ports quiet, over full load | 15% | 3.44% (4.12 of 119.98 mW) | SC1 | met |
+| SLVT share | 28% of cells | 1.70% over both levels | SC1 | met |
 | partition utilization at placement | 53% | 53.3% | P2 | met |
-| channels between partitions | 12 um | 9.7 to 9.9 um | T2 | met |
-| max transition on data nets | 100 ps | passed (sign-off electrical) | SO1 | met in the partition |
-| static IR drop, partition / top | 0.4% / 1.6% | see SO1 / not run | SO1 | open at the top |
-| DRC and LVS | no error beyond a stock block's | partition passed LVS | SO1 | open at the top |
-| coverage of lines and branches | 90% | 99.15% lines, 97.6% branches | M1 | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | M1 | met |
+| channels between partitions | 12 um | 9.7 to 10.2 um | T2 | met |
+| max transition on data nets | 100 ps | 71.1 ps partition, 85.9 ps top | SO3, ST2 | met |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | SO3, ST2 | met |
+| DRC and LVS | no error beyond a stock block's | passed at both levels | SO3, ST2 | met |
+| coverage of lines and branches | 90% | 99.15% lines, 97.6% branches | SO3, ST2 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 at each level | SO3, ST2 | met |
+| scan shift through every chain | 36 chains | 4 partition, 36 top, all pass | SC1 | met |
+| no unknown control output after reset | none | none at either level | SC1 | met |
 | cells per partition / top | about 26,000 / 14,000 | 29,128 / 24,875 placed | P2, T2 | recorded |
 
-What is open is listed with its figure in `signoff/pending`. The B0 stepping
-has not been started. Figures that involve the SRAM paths rest on the kit's
-typical-only SRAM timing views and are estimates.
+Nothing that the sign-off command or the project's checks judge is open. The
+one row of `signoff/pending` records that the locked limits plan twice the
+cell counts that the requirements estimate. The B0 stepping has not been
+started. Figures that involve the SRAM paths rest on the kit's
+typical-only SRAM timing views and are estimates. Two mutants survive that
+change only power (the coefficient SRAM enable and a partition's
+configuration clock gate forced on); the testbench reaches the design through
+its pins only, where neither can be seen. The sign-off rtl check proves 5,525
+of the partition's 5,626 registers and compares the other 101 (history
+registers of the lanes) by 64 random runs of 20,000 cycles only.
+
+The RTL is frozen at commit a58d897. A later RTL change needs a reason from a
+report, a review finding or a failing test, given in its commit message.
 
 ## Tools
 
