@@ -20,34 +20,34 @@ format are in `doc/interface.rst`, the review of the plan is
 
 ## Status
 
-Both levels are signed off by the sign-off command. The partition `vdfe_port`
-gave SIGNOFF PASS in run SO3 at commit 5cd765b, and the top `vdfe_top` gave
-SIGNOFF PASS in run ST2 at commit e9a532a, with the bench that preceded the
-3-tap set of the baud case; the top's run on the current bench is ST3. The
-layouts of both levels are those of runs P2 and T2 to the picosecond, rebuilt
-from committed sources, and the project's own checks pass on them (run SC1).
-Each figure names its run in `runs/`.
+Both levels are signed off by the sign-off command, each with SIGNOFF PASS in
+a whole run with `--record`: the partition `vdfe_port` in run SO3 at commit
+5cd765b and the top `vdfe_top` in run ST3 at commit 4789b22, whose `levels`
+check read the partition's pass. The commits between the two changed only
+documents and pictures. The layouts of both levels are those of runs P2 and T2
+to the picosecond, rebuilt from committed sources, and the project's own checks
+pass on them (run SC1). Each figure names its run in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | SO3 | met |
 | hold, partition, FF | 0 ps | +11.5 ps | SO3 | met |
-| setup / hold, top, SS / FF | 0 ps | +98.4 / +9.6 ps | ST2 | met |
+| setup / hold, top, SS / FF | 0 ps | +98.4 / +9.6 ps | ST3 | met |
 | flat setup / hold across both levels | 0 ps | +37.6 ps SS / +9.8 ps FF | F1 | met |
 | clock skew over both levels | 100 ps | 29.1 ps SS, 19.3 ps FF | F1 | met |
 | insertion delay through the hierarchy | 595 ps | 382.2 ps SS | F1 | met |
 | T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps at SS | F1 | met |
-| latency, symbol in to decisions out | 13 cycles | 12 cycles | SO3, ST2 | met |
-| throughput | 1000 vectors per 1000 cycles | 1000 | SO3, ST2 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | SO3, ST3 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | SO3, ST3 | met |
 | standard-cell power, all ports quiet, over full load | 15% | 3.44% (4.12 of 119.98 mW) | SC1 | met |
 | SLVT share | 28% of cells | 1.70% over both levels | SC1 | met |
 | partition utilization at placement | 53% | 53.3% | P2 | met |
 | channels between partitions | 12 um | 9.7 to 10.2 um | T2 | met |
-| max transition on data nets | 100 ps | 71.1 ps partition, 85.9 ps top | SO3, ST2 | met |
-| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | SO3, ST2 | met |
-| DRC and LVS | no error beyond a stock block's | passed at both levels | SO3, ST2 | met |
-| coverage of lines and branches | 90% | 99.15% lines, 97.6% branches | SO3, ST2 | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 at each level | SO3, ST2 | met |
+| max transition on data nets | 100 ps | 71.1 ps partition, 85.9 ps top | SO3, ST3 | met |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | SO3, ST3 | met |
+| DRC and LVS | no error beyond a stock block's | passed at both levels | SO3, ST3 | met |
+| coverage of lines and branches | 90% | 99.15% lines, 97.6% branches | SO3, ST3 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 at each level | SO3, ST3 | met |
 | scan shift through every chain | 36 chains | 4 partition, 36 top, all pass | SC1 | met |
 | no unknown control output after reset | none | none at either level | SC1 | met |
 | cells per partition / top | about 26,000 / 14,000 | 29,128 / 24,875 placed | P2, T2 | recorded |
