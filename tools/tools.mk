@@ -13,6 +13,8 @@ layout = FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(if $(3),FLOW_DEF=$(3))
   || { tail -20 $(or $(5),$(basename $@)).log; exit 1; }
 
 # equivalence
+prove_inputs := tools/eqcheck_job.py
+
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs below
 define prove
 	rm -rf $(1) && mkdir -p $(1)/in
