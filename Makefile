@@ -194,10 +194,10 @@ handoff: $(PORT)/final.gds $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS) $(TOP)/final.gds
 	cp $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS) constraints/vdfe_top.func.sdc constraints/vdfe_top.shift.sdc $(HANDOFF)/vdfe_top/
 
 # equivalence of the netlist that the placement flow leaves
-$(PORT)/eqcheck.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb tools/eqcheck_job.py FORCE
+$(PORT)/proof.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb $(prove_inputs) FORCE
 	$(call hash)
-$(PORT)/eqcheck.pass: $(PORT)/eqcheck.hash
-	$(call prove,$(PORT)/eqcheck,$(PORT)/1_synth.stages,$(PORT)/6_stitch.v,dsp_clk,scan_en=0)
+$(PORT)/proof.pass: $(PORT)/proof.hash
+	$(call prove,$(PORT)/proof,$(PORT)/1_synth.stages,$(PORT)/6_stitch.v,dsp_clk,scan_en=0)
 	touch $@
 
 # floorplan and scan targets of both levels
@@ -218,8 +218,8 @@ place-top: $(TOP)/7_dpl.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds $(TOP)/layout.png
 views-top: $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)
-eqcheck-port: $(PORT)/eqcheck.pass
-ci: model bench mutants coverage gpl-port eqcheck-port early-port early-top check-floorplan
+prove-port: $(PORT)/proof.pass
+ci: model bench mutants coverage gpl-port prove-port early-port early-top check-floorplan
 
 # every level to GDS, the sign-off command on each, then the project's own checks; outside CI
 signoff: gds-port views-port gds-top views-top check-power-sources
@@ -229,5 +229,5 @@ signoff: gds-port views-port gds-top views-top check-power-sources
 	  own=$$?; \
 	  test $$port -eq 0 -a $$top -eq 0 -a $$own -eq 0
 
-.PHONY: synth-port gpl-port place-port route-port gds-port views-port eqcheck-port synth-top place-top route-top \
+.PHONY: synth-port gpl-port place-port route-port gds-port views-port prove-port synth-top place-top route-top \
   gds-top views-top handoff check-floorplan ci signoff

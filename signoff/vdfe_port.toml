@@ -102,4 +102,4 @@ to_ns = "full_end_ns"
 
 [[retimed]]
 registers = ["u_datapath.*"]
-reason = "the datapath's register arrays have ranges that do not start at 0 (history, taps, candidate carries, the sample, fresh and decision lines), and their bits are numbered differently by the RTL reading and by synthesis, so registers cannot be paired by name; make eqcheck-port proves the stitched netlist equal to the RTL, and equiv holds the final netlist to the synthesized one"
+reason = "the datapath's register arrays have ranges that do not start at 0 (history, taps, candidate carries, the sample, fresh and decision lines), and their bits are numbered differently by the RTL reading and by synthesis, so registers cannot be paired by name; make prove-port proves the stitched netlist equal to the RTL, and equiv holds the final netlist to the synthesized one"
