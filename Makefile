@@ -145,17 +145,22 @@ $(1)/layout.png: $(1)/final.gds scripts/gds2png.py
 endef
 $(eval $(call late_stages,$(PORT),vdfe_port,$(PORT_SDC),$(KIT_LIBERTY_FAST)))
 
-# partition views for the top, from the finished partition, each corner's timing in a session of its own
+# hand-off views of a level: the abstract, and each corner's timing in a session of its own, because with
+# several corners loaded the fast view takes the slow delays
+define views
+$(1)/views.hash: $(1)/final.odb tools/stage.tcl flow/common.tcl flow/abstract.tcl flow/timing_view.tcl $(3) FORCE
+	$$(call hash)
+$(1)/$(2).lef: $(1)/views.hash
+	$$(call layout,abstract,$(1)/final.odb)
+$(1)/$(2)_ss.lib $(1)/$(2)_tt.lib $(1)/$(2)_ff.lib: $(1)/views.hash
+	$$(call layout,timing_view,$(1)/final.odb)
+$(1)/$(2)_tt.lib: LIBERTY = $(KIT_LIBERTY_TYPICAL) $(4)
+$(1)/$(2)_ff.lib: LIBERTY = $(KIT_LIBERTY_FAST) $(5)
+endef
+
+# partition views for the top
 PORT_VIEWS_LIBS := $(PORT)/vdfe_port_ss.lib $(PORT)/vdfe_port_tt.lib $(PORT)/vdfe_port_ff.lib
-$(PORT)/views.hash: $(PORT)/final.odb tools/stage.tcl flow/common.tcl flow/abstract.tcl flow/timing_view.tcl $(PORT_SDC) \
-  $(KIT_LIBERTY_FAST) FORCE
-	$(call hash)
-$(PORT_VIEWS_LEF): $(PORT)/views.hash
-	$(call layout,abstract,$(PORT)/final.odb)
-$(PORT_VIEWS_LIBS): $(PORT)/views.hash
-	$(call layout,timing_view,$(PORT)/final.odb)
-$(PORT)/vdfe_port_tt.lib: LIBERTY = $(KIT_LIBERTY_TYPICAL)
-$(PORT)/vdfe_port_ff.lib: LIBERTY = $(KIT_LIBERTY_FAST)
+$(eval $(call views,$(PORT),vdfe_port,$(PORT_SDC) $(KIT_LIBERTY_FAST)))
 
 $(TOP)/1_synth.hash: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB) FORCE
 	$(call hash)
@@ -166,18 +171,10 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 $(eval $(call stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB)))
 $(eval $(call late_stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS),$(KIT_LIBERTY_FAST) $(PORT)/vdfe_port_ff.lib,$(PORT)/final.gds))
 
-# top views for chip integration, each corner's timing in a session of its own
+# top views for chip integration
 TOP_VIEWS_LEF := $(TOP)/vdfe_top.lef
 TOP_VIEWS_LIBS := $(TOP)/vdfe_top_ss.lib $(TOP)/vdfe_top_tt.lib $(TOP)/vdfe_top_ff.lib
-$(TOP)/views.hash: $(TOP)/final.odb tools/stage.tcl flow/common.tcl flow/abstract.tcl flow/timing_view.tcl $(TOP_SDC) \
-  $(PORT_VIEWS_LIBS) FORCE
-	$(call hash)
-$(TOP_VIEWS_LEF): $(TOP)/views.hash
-	$(call layout,abstract,$(TOP)/final.odb)
-$(TOP_VIEWS_LIBS): $(TOP)/views.hash
-	$(call layout,timing_view,$(TOP)/final.odb)
-$(TOP)/vdfe_top_tt.lib: LIBERTY = $(KIT_LIBERTY_TYPICAL) $(PORT)/vdfe_port_tt.lib
-$(TOP)/vdfe_top_ff.lib: LIBERTY = $(KIT_LIBERTY_FAST) $(PORT)/vdfe_port_ff.lib
+$(eval $(call views,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LIBS),$(PORT)/vdfe_port_tt.lib,$(PORT)/vdfe_port_ff.lib))
 
 # hand-off to chip integration: GDS, LEF, Liberty, netlist, parasitics and constraints of both levels
 HANDOFF := build/handoff
@@ -225,7 +222,7 @@ ci: model bench mutants coverage gpl-port prove-port early-port early-top check-
 signoff: gds-port views-port gds-top views-top check-power-sources
 	signoff run signoff/vdfe_port.toml -j $(THREADS); port=$$?; \
 	  signoff run signoff/vdfe_top.toml -j $(THREADS); top=$$?; \
-	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share bench idle-power; \
+	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share idle-power; \
 	  own=$$?; \
 	  test $$port -eq 0 -a $$top -eq 0 -a $$own -eq 0
 

@@ -26,21 +26,24 @@ early-top: build/vdfe_top/1_synth.v build/vdfe_port/vdfe_port_tt.lib build/vdfe_
 slvt-share: build/vdfe_top/final.def build/vdfe_port/final.def
 	python3 scripts/slvt_share.py build/vdfe_top/final.def --block vdfe_port=build/vdfe_port/final.def
 
-# IR feed points of the top, rewritten whenever its power grid moves
-power-sources: build/vdfe_top/7_dpl.odb
-	python3 scripts/power_sources.py build/vdfe_top/7_dpl.def signoff/vdfe_top.sources.toml
-
-# the committed feed points must be those of the current power grid
+# IR feed points of the top, written from its power grid; power-sources commits them, and the check holds the
+# committed ones to the grid
 POWER_SOURCES ?= signoff/vdfe_top.sources.toml
-check-power-sources: build/vdfe_top/7_dpl.odb
-	mkdir -p build/power_sources
-	python3 scripts/power_sources.py build/vdfe_top/7_dpl.def build/power_sources/sources.toml
-	diff -q $(POWER_SOURCES) build/power_sources/sources.toml >/dev/null \
+build/power_sources/sources.toml: build/vdfe_top/7_dpl.odb scripts/power_sources.py
+	mkdir -p $(@D)
+	python3 scripts/power_sources.py build/vdfe_top/7_dpl.def $@
+
+power-sources: build/power_sources/sources.toml
+	cp $< $(POWER_SOURCES)
+
+check-power-sources: build/power_sources/sources.toml
+	diff -q $(POWER_SOURCES) $< >/dev/null \
 	  || { echo "power sources: FAIL: $(POWER_SOURCES) is not the grid's, run make power-sources"; exit 1; }
 	@echo "power sources: PASS: $(POWER_SOURCES) matches the grid"
 
-# power of the flat design in the workload's two windows, from the sign-off runs of both levels
+# power of the flat design in the workload's two windows, from the sign-off runs of both levels and the top's bench
 IDLE_POWER := build/idle_power
+IDLE_BENCH_LOG ?= build/signoff/vdfe_top/bench/run.test=workload.log
 IDLE_NETLISTS ?= build/signoff/vdfe_port/layout/final.v build/signoff/vdfe_top/layout/final.v
 IDLE_PORT_SPEF ?= build/signoff/vdfe_port/parasitics/TT.spef
 IDLE_TOP_SPEF ?= build/signoff/vdfe_top/parasitics/TT.spef
@@ -51,7 +54,7 @@ $(IDLE_POWER)/workload.vcd: $(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv script
 	for netlist in $(IDLE_NETLISTS); do \
 	  sed -E '/^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+ \w+ \(\);$$/d' $$netlist || exit 1; \
 	done > $(IDLE_POWER)/netlist.v
-	windows=$$(python3 scripts/idle_power.py --plusargs '$(SIGNOFF_CI)/bench/bench/run.test=workload.log') && \
+	windows=$$(python3 scripts/idle_power.py --plusargs '$(IDLE_BENCH_LOG)') && \
 	  $(call gate_simulate,idle_power_dump,$(GATE_MODELS) $(IDLE_POWER)/netlist.v tb/vdfe_tb.sv \
 	    scripts/idle_power_dump.sv +test=workload +dump=$@ $$windows) > $(IDLE_POWER)/workload.log 2>&1 \
 	  || { tail -20 $(IDLE_POWER)/workload.log; rm -f $@; exit 1; }
