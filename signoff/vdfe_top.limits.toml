@@ -79,3 +79,7 @@ max = 13
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 115000
