@@ -24,6 +24,10 @@ LIBERTY = $(KIT_LIBERTY)
 LEF_FILES = $(KIT_LEF)
 export PLATFORM_DIR LIBERTY LEF_FILES THREADS
 
+# every layout stage runs on this many threads wherever it is built, because placement and routing repeat exactly
+# only at a fixed count; THREADS sets the checks and simulations alone
+LAYOUT_THREADS := 8
+
 # KLayout's Python module draws the GDS and its picture
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
