@@ -9,7 +9,7 @@ synthesize = gatesyn tools/synth.tcl > $(@D)/1_synth.log 2>&1 \
 # the log takes the name of the output, or of the fifth argument
 layout = FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(if $(3),FLOW_DEF=$(3)) $(if $(4),FLOW_NETLIST=$(4)) \
   $(if $(LIBERTY_FAST),LIBERTY_FAST='$(LIBERTY_FAST)') \
-  laypnr --no-guess -threads $(THREADS) -no_splash -exit tools/stage.tcl > $(or $(5),$(basename $@)).log 2>&1 \
+  laypnr --no-guess -threads $(LAYOUT_THREADS) -no_splash -exit tools/stage.tcl > $(or $(5),$(basename $@)).log 2>&1 \
   || { tail -20 $(or $(5),$(basename $@)).log; exit 1; }
 
 # equivalence
