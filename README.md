@@ -52,9 +52,11 @@ pass on them (run SC1). Each figure names its run in `runs/`.
 | no unknown control output after reset | none | none at either level | SC1 | met |
 | cells per partition / top | about 26,000 / 14,000 | 29,128 / 24,875 placed | P2, T2 | recorded |
 
-Nothing that the sign-off command or the project's checks judge is open. The
-one row of `signoff/pending` records that the locked limits plan twice the
-cell counts that the requirements estimate. The B0 stepping has not been
+Nothing that the sign-off command or the project's checks judge is open, and
+`signoff/pending` is empty. The requirements' cell counts are estimates, and
+the specification corrects them to the synthesized sizes (19,842 cells in the
+partition at ten taps and 11,653 at the top); the locked ceiling of the size
+check is twice each level's estimate. The B0 stepping has not been
 started. Figures that involve the SRAM paths rest on the kit's
 typical-only SRAM timing views and are estimates. Two mutants survive that
 change only power (the coefficient SRAM enable and a partition's
