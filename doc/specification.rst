@@ -46,7 +46,11 @@ once and placed eight times. Its size is set by ``NUM_TAPS``, the number of
 postcursor taps per pair (legal 4 to 10, planned 6). ``NUM_TAPS`` is fixed once,
 after the first synthesis, at the value whose partition cell count lies nearest
 26,000. That value is 10: the synthesized partition holds 16,344, 17,839, 19,270
-and 20,680 cells at 4, 6, 8 and 10 taps, all below the estimate.
+and 20,680 cells at 4, 6, 8 and 10 taps, all below the estimate. The
+signed-off synthesis holds 19,842 cells in the partition (run SO3) and 11,653
+at the top (run ST3), and these replace the estimates of 26,000 and 14,000 in
+the table above. The ceiling of the sign-off size check is set at twice each
+estimate, against a runaway synthesis.
 
 .. list-table:: Units
    :header-rows: 1
