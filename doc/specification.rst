@@ -565,6 +565,17 @@ of a partition, setup must still close, and hold buffers must stay under 8% of
 the cell area. The 53% utilization leaves room for this. A0 repair is run with a
 transition margin to leave B0 mostly to resizing.
 
+Hold buffers are the instances whose name begins with ``hold``, the name that
+timing repair gives the buffers it adds for hold, and every instance of the
+kit's delay cells ``HB1xp67`` to ``HB4xp67``. A buffer that the ECO inserts by
+name must take the same prefix. Their area is taken over the standard-cell area
+of each level on its own, which leaves out fill, decap and tap cells (LEF
+classes ``CORE SPACER`` and ``CORE WELLTAP``), the SRAMs and, at the top, the
+partitions. The existing instances of a partition are its 29,128 standard cells
+in A0. An instance has moved when its origin, orientation or placement status
+differs from A0, whether or not it was also resized. The macros, the supply
+pins and every special wire of the power grid must equal those of A0.
+
 Targets
 -------
 
@@ -655,4 +666,4 @@ the fast corner.
      - B0 sign-off
    * - B0 hold buffers
      - under 8% of cell area
-     - B0 sign-off
+     - hold buffer script

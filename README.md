@@ -96,6 +96,12 @@ builds both levels to GDS with their views, runs the sign-off command on the
 partition and then on the top, and then every one of the project's own checks;
 it fails if any of them does.
 
+The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
+constraints, scan shift, the reset check, SLVT share, latency and idle power on
+the B0 netlists, hold-buffer area, moved-instance counts and the frozen
+macros and power grid. Their inputs are make variables, so that the same
+checks run on the A0 layouts (run B1).
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` simulation models of the SRAM macros and kit cells |
