@@ -180,20 +180,6 @@ TOP_VIEWS_LEF := $(TOP)/vdfe_top.lef
 TOP_VIEWS_LIBS := $(TOP)/vdfe_top_ss.lib $(TOP)/vdfe_top_tt.lib $(TOP)/vdfe_top_ff.lib
 $(eval $(call views,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LIBS),$(PORT)/vdfe_port_tt.lib,$(PORT)/vdfe_port_ff.lib))
 
-# hand-off to chip integration: GDS, LEF, Liberty, netlist, parasitics and constraints of both levels
-HANDOFF := build/handoff
-handoff: $(PORT)/final.gds $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS) $(TOP)/final.gds $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/vdfe_port $(HANDOFF)/vdfe_top
-	cp $(PORT)/final.gds $(HANDOFF)/vdfe_port/vdfe_port.gds
-	cp $(PORT)/final.v $(HANDOFF)/vdfe_port/vdfe_port.v
-	cp $(PORT)/final.spef $(HANDOFF)/vdfe_port/vdfe_port.spef
-	cp $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS) constraints/vdfe_port.func.sdc constraints/vdfe_port.shift.sdc $(HANDOFF)/vdfe_port/
-	cp $(TOP)/final.gds $(HANDOFF)/vdfe_top/vdfe_top.gds
-	cp $(TOP)/final.v $(HANDOFF)/vdfe_top/vdfe_top.v
-	cp $(TOP)/final.spef $(HANDOFF)/vdfe_top/vdfe_top.spef
-	cp $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS) constraints/vdfe_top.func.sdc constraints/vdfe_top.shift.sdc $(HANDOFF)/vdfe_top/
-
 # equivalence of the netlist that the placement flow leaves
 $(PORT)/proof.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb $(prove_inputs) FORCE
 	$(call hash)
@@ -231,4 +217,4 @@ signoff: gds-port views-port gds-top views-top check-power-sources
 	  test $$port -eq 0 -a $$top -eq 0 -a $$own -eq 0
 
 .PHONY: synth-port gpl-port place-port route-port gds-port views-port prove-port synth-top place-top route-top \
-  gds-top views-top handoff check-floorplan ci signoff
+  gds-top views-top check-floorplan ci signoff

@@ -2,10 +2,11 @@ Integration notes
 =================
 
 The block is delivered as the routed ``vdfe_top`` with its eight ``vdfe_port``
-partitions. ``make handoff`` collects the views of both levels in
-``build/handoff/``. The figures below come from the layouts of runs P2 and T2
-and the flat timing of run F1 (see ``runs/``). Neither level has passed
-sign-off yet, and the README lists what is open.
+partitions. ``make handoff`` collects the views of both levels and both
+steppings, A0 in ``build/handoff/a0/`` and B0 in ``build/handoff/b0/``, each
+with a folder per level. The figures below come from the A0 layouts of runs P2
+and T2 and the flat timing of run F1 (see ``runs/``). The README gives the
+sign-off state of each level.
 
 Views
 -----
@@ -27,12 +28,59 @@ Views
    * - ``vdfe_top.v``, ``vdfe_port.v``
      - final netlists, with scan stitched and the clock trees built
    * - ``vdfe_top.spef``, ``vdfe_port.spef``
-     - extracted parasitics; the top's file covers its own nets only
+     - parasitics of the final layout, extracted as sign-off extracts them. The
+       kit has one set of extraction rules, so the one file serves SS, TT and
+       FF. The top's file covers its own nets only.
    * - ``*.func.sdc``, ``*.shift.sdc``
-     - constraints of the functional and scan-shift modes
+     - stand-alone constraints of the functional and scan-shift modes, which
+       read with these views alone (see below)
 
 Timing of the SRAM paths rests on the kit's typical-only SRAM views and is an
 estimate at every corner.
+
+Hand-off constraints
+--------------------
+
+The flow's constraints place every port delay at the mean clock arrival of the
+layout being timed: a procedure of the sign-off tool (``at_mean_arrival``) names
+the register whose clock arrives nearest the mean as the delay's reference pin.
+The hand-off files are generated from them with that register's arrival written
+as a number. A ``-max`` delay counts from its late arrival at SS and a ``-min``
+delay from its early arrival at FF, the arrivals that the timer takes from a
+reference pin on those paths.
+
+.. list-table:: A0 reference latencies (ps)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Clock
+     - ``-max``, late at SS
+     - ``-min``, early at FF
+   * - ``vdfe_port``
+     - ``dsp_clk``
+     - 192.206
+     - 95.724
+   * - ``vdfe_top``
+     - ``dsp_clk``
+     - 415.531
+     - 220.565
+   * - ``vdfe_top``
+     - ``mgmt_clk``
+     - 164.867
+     - 86.562
+
+The files therefore give setup at SS and hold at FF exactly as sign-off, and
+``make check-handoff`` holds them to sign-off's slack within 2 ps (run HO1).
+They are not exact at other corners. Timed at SS for hold or at FF for setup,
+input paths read pessimistic and output paths optimistic by the difference in
+clock latency between SS and FF, up to 162 ps at the top, so hold at SS and
+setup at FF must be taken from sign-off.
+
+In the shift mode ``scan_en`` holds the SE pin of every clock gate at 1. OpenSTA
+then passes no rising edge through the gate and leaves the registers behind it
+untimed, so the shift files set those SE pins to 0 by case analysis. The gates'
+enables are then free and the clock passes as through an open gate.
 
 Die and pins
 ------------

@@ -102,6 +102,11 @@ the B0 netlists, hold-buffer area, moved-instance counts and the frozen
 macros and power grid. Their inputs are make variables, so that the same
 checks run on the A0 layouts (run B1).
 
+`make handoff` collects the views of both steppings for chip integration in
+`build/handoff/` (see `doc/integration.rst`), and `make check-handoff` times
+each level's hand-off views alone and holds them to the sign-off slack within
+2 ps (run HO1).
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` simulation models of the SRAM macros and kit cells |
