@@ -7,6 +7,7 @@ set stage_checks {
   route_global {placement clocked timed limits}
   route_detail {placement routed route_violations}
   finish {placement power_grid routed route_violations antennas clocked timed setup hold limits}
+  eco {placement power_grid routed route_violations antennas clocked timed setup hold limits}
 }
 if {[dict exists $stage_checks $::env(FLOW_STAGE)]} {
   check_run [dict get $stage_checks $::env(FLOW_STAGE)]
@@ -20,7 +21,7 @@ if {[info exists ::env(LIBERTY_FAST)]} {
 
 # the router holds none of the density rules that the technology LEF gives M5 and the pad layer, and the kit's DRC
 # deck checks none either; the LEF has no antenna rules, so the antenna check runs but can find nothing
-if {$::env(FLOW_STAGE) in {route_detail finish}} {
+if {$::env(FLOW_STAGE) in {route_detail finish eco}} {
   check_run -allow {DRT-9890 ANT-9700}
 }
 
