@@ -110,7 +110,7 @@ reason = "the datapath's register arrays have ranges that do not start at 0 (his
 
 # B0 is an ECO on the routed A0 database, which may only add and resize cells
 [frozen]
-start = "build/vdfe_port/final.odb"
+start = "build/vdfe_port/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 adds and resizes cells for a 75 ps transition limit and 10 ps of hold uncertainty, and keeps A0's logic, tree, pins and outline"
 

@@ -76,6 +76,6 @@ to_ns = "full_end_ns"
 
 # B0 is an ECO on the routed A0 database, which may only add and resize cells
 [frozen]
-start = "build/vdfe_top/final.odb"
+start = "build/vdfe_top/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 adds and resizes cells for a 75 ps transition limit and 10 ps of hold uncertainty, and keeps A0's logic, tree, pins and outline"
