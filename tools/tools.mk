@@ -25,3 +25,13 @@ define prove
 	  --clocks $(4) --constants $(5) --threads $(THREADS) $(LIBERTY)
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 endef
+
+# equivalence of a netlist with an earlier netlist of the same level, run like prove
+prove_netlists_inputs := tools/eqcheck_netlists.py
+
+define prove_netlists
+	rm -rf $(1) && mkdir -p $(1)/in
+	python3 tools/eqcheck_netlists.py --design $(DESIGN) --reference $(2) --netlist $(3) --folder $(1) \
+	  $(foreach clock,$(4),--clock $(clock)) --threads $(THREADS) $(LIBERTY)
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+endef
