@@ -90,3 +90,26 @@ views-top-b0: $(TOP_B0_VIEWS)
 gds-top-b0: $(TOP_B0)/final.gds
 
 .PHONY: eco-port views-port-b0 gds-port-b0 eco-top views-top-b0 gds-top-b0
+
+# equivalence of each B0 netlist with the frozen A0 netlist of its level
+# no input is held, so the scan paths are proved too
+# a changed copy of a netlist runs through the same rule with both variables set
+PORT_B0_PROOF ?= $(PORT_B0)/proof
+PORT_B0_PROOF_NETLIST ?= $(PORT_B0)/final.v
+TOP_B0_PROOF ?= $(TOP_B0)/proof
+TOP_B0_PROOF_NETLIST ?= $(TOP_B0)/final.v
+
+$(PORT_B0_PROOF)/pass: build/vdfe_port/final.v $(PORT_B0_PROOF_NETLIST) $(prove_netlists_inputs)
+	$(call prove_netlists,$(@D),build/vdfe_port/final.v,$(PORT_B0_PROOF_NETLIST),dsp_clk)
+	touch $@
+
+# the partition is a box here, and its A0 and B0 views have the same pins
+$(TOP_B0_PROOF)/pass: build/vdfe_top/final.v $(TOP_B0_PROOF_NETLIST) $(PORT_B0)/vdfe_port_ss.lib \
+  $(prove_netlists_inputs)
+	$(call prove_netlists,$(@D),build/vdfe_top/final.v,$(TOP_B0_PROOF_NETLIST),dsp_clk mgmt_clk)
+	touch $@
+
+prove-port-b0: $(PORT_B0_PROOF)/pass
+prove-top-b0: $(TOP_B0_PROOF)/pass
+
+.PHONY: prove-port-b0 prove-top-b0
