@@ -82,6 +82,10 @@ $(PORT)/1_synth.v: $(PORT)/1_synth.hash
 	SYNTH_PARAMETERS='$(PARAMETERS)' SYNTH_BLACKBOXES= SYNTH_STAGES=$(PORT)/1_synth.stages \
 	SYNTH_CELLS=$(PORT)/1_synth.cells SYNTH_NETLIST=$@ $(synthesize)
 
+# both steppings of both levels to GDS with their views
+.DEFAULT_GOAL := all
+all: gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0
+
 # layout stages
 define stages
 $(1)/2_floorplan.hash: $(1)/1_synth.v tools/stage.tcl flow/common.tcl flow/floorplan.tcl flow/$(2).cfg.tcl $(3) FORCE
@@ -208,13 +212,17 @@ views-top: $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)
 prove-port: $(PORT)/proof.pass
 ci: model bench mutants coverage gpl-port prove-port early-port early-top check-floorplan
 
-# every level to GDS, the sign-off command on each, then the project's own checks; outside CI
-signoff: gds-port views-port gds-top views-top check-power-sources
-	signoff run signoff/vdfe_port.toml -j $(THREADS); port=$$?; \
-	  signoff run signoff/vdfe_top.toml -j $(THREADS); top=$$?; \
-	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share idle-power; \
-	  own=$$?; \
-	  test $$port -eq 0 -a $$top -eq 0 -a $$own -eq 0
+# both steppings of every level to GDS, the sign-off command's release bars on each, then the project's own
+# checks; outside CI
+signoff: gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0 \
+  check-power-sources
+	status=0; \
+	  for config in vdfe_port vdfe_top vdfe_port_b0 vdfe_top_b0; do \
+	    signoff run signoff/$$config.toml --release -j $(THREADS) || status=1; \
+	  done; \
+	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share latency \
+	    idle-power check-handoff b0-checks prove-port-b0 prove-top-b0 || status=1; \
+	  test $$status -eq 0
 
-.PHONY: synth-port gpl-port place-port route-port gds-port views-port prove-port synth-top place-top route-top \
+.PHONY: all synth-port gpl-port place-port route-port gds-port views-port prove-port synth-top place-top route-top \
   gds-top views-top check-floorplan ci signoff
