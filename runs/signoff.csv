@@ -17,6 +17,24 @@ vdfe_port,setup_slack_ns,0.039808
 vdfe_port,synth_cells,19842
 vdfe_port,timed_endpoints,22762
 vdfe_port,wire_length_um,129027
+vdfe_port_b0,bench_full_end_ns,30660
+vdfe_port_b0,bench_full_start_ns,30215
+vdfe_port_b0,bench_latency_cycles,12
+vdfe_port_b0,bench_quiet_end_ns,32642
+vdfe_port_b0,bench_quiet_start_ns,32197
+vdfe_port_b0,bench_symbols_per_kcycle,1000
+vdfe_port_b0,cell_area_um2,4355.75
+vdfe_port_b0,core_area_um2,9810.59
+vdfe_port_b0,die_area_um2,10268.8
+vdfe_port_b0,excepted_endpoints,4
+vdfe_port_b0,exceptions,3
+vdfe_port_b0,hold_slack_ns,0.008213
+vdfe_port_b0,period_ns,1.111
+vdfe_port_b0,power_mw,17.7806
+vdfe_port_b0,setup_slack_ns,0.039754
+vdfe_port_b0,synth_cells,19842
+vdfe_port_b0,timed_endpoints,22762
+vdfe_port_b0,wire_length_um,129314
 vdfe_top,bench_full_end_ns,30660
 vdfe_top,bench_full_start_ns,30215
 vdfe_top,bench_latency_cycles,12
@@ -36,3 +54,22 @@ vdfe_top,setup_slack_ns,0.098361
 vdfe_top,synth_cells,11653
 vdfe_top,timed_endpoints,15527
 vdfe_top,wire_length_um,390193
+vdfe_top_b0,bench_full_end_ns,30660
+vdfe_top_b0,bench_full_start_ns,30215
+vdfe_top_b0,bench_latency_cycles,12
+vdfe_top_b0,bench_quiet_end_ns,32642
+vdfe_top_b0,bench_quiet_start_ns,32197
+vdfe_top_b0,bench_symbols_per_kcycle,1000
+vdfe_top_b0,cell_area_um2,3308.32
+vdfe_top_b0,core_area_um2,113350
+vdfe_top_b0,die_area_um2,114810
+vdfe_top_b0,excepted_endpoints,398
+vdfe_top_b0,exceptions,16
+vdfe_top_b0,hold_slack_ns,0.00454
+vdfe_top_b0,max_delays_ns,1.111
+vdfe_top_b0,period_ns,1.111
+vdfe_top_b0,power_mw,153.456
+vdfe_top_b0,setup_slack_ns,0.098411
+vdfe_top_b0,synth_cells,11653
+vdfe_top_b0,timed_endpoints,15527
+vdfe_top_b0,wire_length_um,390072
