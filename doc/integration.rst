@@ -2,11 +2,111 @@ Integration notes
 =================
 
 The block is delivered as the routed ``vdfe_top`` with its eight ``vdfe_port``
-partitions. ``make handoff`` collects the views of both levels and both
-steppings, A0 in ``build/handoff/a0/`` and B0 in ``build/handoff/b0/``, each
-with a folder per level. The figures below come from the A0 layouts of runs P2
-and T2 and the flat timing of run F1 (see ``runs/``). The README gives the
-sign-off state of each level.
+partitions, in two steppings. A0 is the block as built. B0 is an ECO on each
+routed A0 database for an extended-temperature qualification, with 10 ps of
+hold uncertainty and a 75 ps transition limit on data nets. ``make handoff``
+collects the views of both levels and both steppings, A0 in
+``build/handoff/a0/`` and B0 in ``build/handoff/b0/``, each with a folder per
+level. Every figure below names the run in ``runs/`` that measured it.
+
+Sign-off
+--------
+
+Sign-off is the ``signoff`` command, and a level is signed off only by a
+SIGNOFF PASS. Both A0 levels passed whole runs with ``--record`` and with the
+release bars, on a build from a clean checkout of commit 21e8f72. The B0
+partition passed the same on the B0 layouts of commit 77c23db (SB1, then SBR1). The
+B0 top passed every check but one, whose open item is explained below, so it
+is SIGNOFF OPEN and is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - A0 partition
+     - A0 top
+     - B0 partition
+     - B0 top
+   * - verdict, release bars
+     - PASS (SR1)
+     - PASS (TR1)
+     - PASS (SBR1)
+     - FAIL (TBR1), one item open in TB1, see below
+   * - setup slack, SS, 5% OCV
+     - +39.8 ps (SO4)
+     - +98.4 ps (ST4)
+     - +39.8 ps (SB1)
+     - +98.4 ps (TB1)
+   * - hold slack, FF
+     - +11.5 ps (SO4)
+     - +9.6 ps (ST4)
+     - +8.2 ps (SB1)
+     - +4.5 ps (TB1)
+   * - hold uncertainty, transition limit
+     - 5 ps, 100 ps
+     - 5 ps, 100 ps
+     - 10 ps, 75 ps
+     - 10 ps, 75 ps
+   * - static IR drop (limit 0.4% / 1.6%)
+     - 0.24% (SO4)
+     - 1.39% (ST4)
+     - 0.26% (SB1)
+     - 1.40% (TB1)
+   * - power, full load, TT
+     - 17.7 mW (SO4)
+     - 153.8 mW (ST4)
+     - 17.8 mW (SB1)
+     - 153.5 mW (TB1)
+
+Flat timing across both levels, an own check, passes at SS and FF in both
+steppings: setup +37.6 ps and hold +9.8 ps in A0 (F1), and setup +37.6 ps and
+hold +4.8 ps with 10 ps of hold uncertainty in B0 (BC1), with the clock
+skew, insertion delay and the T, I and window budgets of the specification.
+On the routed netlists of both levels the testbench's workload measures a
+latency of 12 cycles and a standard-cell power with all ports quiet of 3.44%
+of full load in A0 (SC1) and 3.45% in B0 (BL1), against 13 cycles and 15%.
+
+Steppings
+---------
+
+B0 keeps A0's RTL, floorplan, pins, macros, power grid and clock tree. Its
+LEF is A0's, and only the netlists, parasitics, timing views and GDS differ.
+The partition gains 515 hold and slew buffers and has 96 cells resized, with
+no existing cell moved. At the top, 4,186 of A0's hold buffers take the kit's
+delay cell ``HB1xp67``, one cell is added and one resized cell moved by a row
+(run E1). Each B0 netlist is proved equal to the A0 netlist of its level,
+scan paths included (run EQ1).
+
+The B0 top does not pass the locked 75 ps limit on one clock pin. The limit
+of the B0 configuration holds every pin, clock pins too, while the
+requirements tighten data nets alone and freeze the clock tree. The partition
+trunk's wire up the central channel reads 85.9 ps at ``clkbuf_trunk_middle/A``,
+as in A0, and no added or resized cell can change it. Every data pin of the B0
+top is under 75 ps. The item stands open in ``signoff/pending``.
+
+Obligations of the chip
+-----------------------
+
+The block's sign-off figures hold only if the chip provides the following.
+
+- Supply feed. The chip's M8 straps must cross the block at a pitch of at most
+  20 um, with a via to every M7 strap of each supply at every crossing. The
+  top's IR drop of 1.39% (ST4) was computed with exactly those feed points, 540
+  for ``VDD`` and 510 for ``VSS``.
+- Clock arrival. The port budgets count from the mean clock arrival at the
+  block's port registers, not from the clock pin. At the top that arrival is
+  415.5 ps after ``dsp_clk`` late at SS and 220.6 ps early at FF, and 164.9 and
+  86.6 ps after ``mgmt_clk`` (run HO1). The registers that drive ``sym*`` and
+  ``lpi_req*`` and take ``dec*`` and ``lpi_quiet*`` must be clocked to meet those
+  arrivals, and the hand-off constraints state them as numbers.
+- Partition views. The top is timed with each partition as its own timing view
+  and parasitics. A chip-level timing run must read the partition's netlist and
+  SPEF for each of ``u_port0`` to ``u_port7`` (or its Liberty view of the same
+  corner) together with the top's, whose SPEF covers the top's own nets only.
+- SRAM views. The figures listed under Estimates rest on the kit's typical-only
+  SRAM views and must be checked again with characterized SRAM views before
+  tape-out.
 
 Views
 -----
@@ -35,8 +135,16 @@ Views
      - stand-alone constraints of the functional and scan-shift modes, which
        read with these views alone (see below)
 
-Timing of the SRAM paths rests on the kit's typical-only SRAM views and is an
-estimate at every corner.
+Estimates
+---------
+
+The kit's SRAMs have a typical timing view alone, so these figures of both
+steppings are estimates: the setup and hold slack of every path that starts or
+ends at an SRAM pin, at every corner (the SRAMs carry twice the cells' derate
+for it), the power of the SRAMs (2 mW each, as the limits state) and therefore
+the block's power, the idle power ratio and the IR drop. The SRAMs are black
+boxes in the GDS, checked at their pins only by DRC and LVS.
+
 
 Hand-off constraints
 --------------------
