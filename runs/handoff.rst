@@ -174,6 +174,25 @@ Not judged: the TT corner, hold at SS and setup at FF. There the files read as
 designed, input paths pessimistic and output paths optimistic by the latency
 difference between the corners: hold at SS came out 63.4 ps below sign-off in
 the partition and 134.7 ps in the top, and setup at FF up to 162.2 ps below.
-B0 was not checked, because its databases and sign-off results do not exist
-yet. The hand-off GDS, LEF and Liberty are copies of the sign-off inputs and are
+The hand-off GDS, LEF and Liberty are copies of the sign-off inputs and are
 not compared here, and no timer but OpenSTA has read the SDC files.
+
+HO2: B0
+-------
+
+``make check-handoff-b0`` wrote the B0 files from the layouts of run E1 and
+the B0 constraints, and compared them with the B0 sign-off runs SB1 and TB1.
+All 16 figures agreed within 0.03 ps.
+
+.. code-block:: text
+
+   vdfe_port  func   SS  setup          39.754     39.754  +0.000  PASS
+   vdfe_port  func   FF  hold            8.213      8.213  +0.000  PASS
+   vdfe_port  shift  SS  output_setup  7687.400   7687.430  +0.030  PASS
+   vdfe_top   func   SS  setup          98.411     98.411  +0.000  PASS
+   vdfe_top   func   FF  hold            4.540      4.540  +0.000  PASS
+   vdfe_top   shift  SS  output_setup  7147.900   7147.923  +0.023  PASS
+
+The top's reference latencies are A0's to within 0.02 ps, since B0 keeps the
+clock tree.
+

@@ -80,8 +80,21 @@ The records of SB1 and TB1 are in ``signoff.csv`` under ``vdfe_port_b0`` and
 Release bars
 ------------
 
-SBR1 and TBR1 apply the release bars to the same layouts. The release bars
-allow nothing open, so the top cannot pass them while the trunk's item stands.
+SBR1 and TBR1 apply the release bars to the same layouts, each with its own
+``--out``. The release bars allow nothing open, so the top cannot pass them
+while the trunk's item stands.
+
+.. code-block:: text
+
+   SBR1  PASS  record       20 of 20 items passed, 0 s
+   SBR1  SIGNOFF PASS vdfe_port_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   TBR1  FAIL  electrical   7 of 13 items passed, 130 s
+   TBR1  PASS  record       21 of 21 items passed, 0 s
+   TBR1  SIGNOFF FAIL vdfe_top_b0 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+
+SBR1 took 15 minutes at ``-j 10`` and TBR1 29 minutes at ``-j 12``. Under the
+release bars the pending row no longer holds, so the trunk's item fails TBR1,
+which passed every other check and held the recorded figures.
 
 BC1: own checks of B0
 ---------------------
@@ -120,3 +133,36 @@ check-frozen`` on the same layouts all passed.
      - 2 macros, 2 pins and 26,015 special wires in the partition; 8
        partitions, 2 pins and 92,341 special wires at the top
      - equal
+
+BL1: latency and idle power on the B0 netlists
+----------------------------------------------
+
+``make latency-b0 idle-power-b0`` ran the testbench's workload case on the
+routed B0 netlists of both levels, taken from the sign-off runs SB1 and TB1
+with fill, decap and tap cells left out, and computed the power of its two
+windows on their typical parasitics, as run SC1 did for A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A0 (SC1)
+     - B0 (BL1)
+     - Limit
+   * - latency, symbol in to decisions out
+     - 12 cycles
+     - 12 cycles
+     - 13 cycles
+   * - throughput
+     - 1000 vectors per 1000 cycles
+     - 1000
+     - 1000
+   * - standard-cell power, all ports quiet, over full load
+     - 3.44% (4.12 of 119.98 mW)
+     - 3.45% (4.12 of 119.62 mW)
+     - 15%
+
+Both ratios count the standard cells alone, at the typical corner, from a
+simulation without cell delays, so glitch power is left out.
+
