@@ -20,50 +20,78 @@ format are in `doc/interface.rst`, the review of the plan is
 
 ## Status
 
-Both levels are signed off by the sign-off command, each with SIGNOFF PASS in
-a whole run with `--record`: the partition `vdfe_port` in run SO3 at commit
-5cd765b and the top `vdfe_top` in run ST3 at commit 4789b22, whose `levels`
-check read the partition's pass. The commits between the two changed only
-documents and pictures. The layouts of both levels are those of runs P2 and T2
-to the picosecond, rebuilt from committed sources, and the project's own checks
-pass on them (run SC1). Each figure names its run in `runs/`.
+Both steppings of both levels have been through the sign-off command. Three
+of the four configurations are signed off with SIGNOFF PASS, and the B0 top is
+SIGNOFF OPEN on one item that a locked limit sets beyond the requirements.
 
-| Target | Limit | Measured | Run | State |
+| Configuration | Record run | Release run | Verdict | Layouts of commit |
 |---|---|---|---|---|
-| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | SO3 | met |
-| hold, partition, FF | 0 ps | +11.5 ps | SO3 | met |
-| setup / hold, top, SS / FF | 0 ps | +98.4 / +9.6 ps | ST3 | met |
-| flat setup / hold across both levels | 0 ps | +37.6 ps SS / +9.8 ps FF | F1 | met |
-| clock skew over both levels | 100 ps | 29.1 ps SS, 19.3 ps FF | F1 | met |
-| insertion delay through the hierarchy | 595 ps | 382.2 ps SS | F1 | met |
-| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps at SS | F1 | met |
-| latency, symbol in to decisions out | 13 cycles | 12 cycles | SO3, ST3 | met |
-| throughput | 1000 vectors per 1000 cycles | 1000 | SO3, ST3 | met |
-| standard-cell power, all ports quiet, over full load | 15% | 3.44% (4.12 of 119.98 mW) | SC1 | met |
-| SLVT share | 28% of cells | 1.70% over both levels | SC1 | met |
-| partition utilization at placement | 53% | 53.3% | P2 | met |
-| channels between partitions | 12 um | 9.7 to 10.2 um | T2 | met |
-| max transition on data nets | 100 ps | 71.1 ps partition, 85.9 ps top | SO3, ST3 | met |
-| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | SO3, ST3 | met |
-| DRC and LVS | no error beyond a stock block's | passed at both levels | SO3, ST3 | met |
-| coverage of lines and branches | 90% | 99.15% lines, 97.6% branches | SO3, ST3 | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 at each level | SO3, ST3 | met |
-| scan shift through every chain | 36 chains | 4 partition, 36 top, all pass | SC1 | met |
-| no unknown control output after reset | none | none at either level | SC1 | met |
-| cells per partition / top | about 26,000 / 14,000 | 29,128 / 24,875 placed | P2, T2 | recorded |
+| `vdfe_port` (A0) | SO4 | SR1 | PASS, release PASS | 21e8f72, equal to P2 |
+| `vdfe_top` (A0) | ST4 | TR1 | PASS, release PASS | 21e8f72, equal to T2 |
+| `vdfe_port_b0` | SB1 | SBR1 | PASS, release PASS | 77c23db (run E1) |
+| `vdfe_top_b0` | TB1 | TBR1 | OPEN, release FAIL | 77c23db (run E1) |
 
-Nothing that the sign-off command or the project's checks judge is open, and
-`signoff/pending` is empty. The requirements' cell counts are estimates, and
-the specification corrects them to the synthesized sizes (19,842 cells in the
-partition at ten taps and 11,653 at the top); the locked ceiling of the size
-check is twice each level's estimate. The B0 stepping has not been
-started. Figures that involve the SRAM paths rest on the kit's
-typical-only SRAM timing views and are estimates. Two mutants survive that
-change only power (the coefficient SRAM enable and a partition's
-configuration clock gate forced on); the testbench reaches the design through
-its pins only, where neither can be seen. The sign-off rtl check proves 5,525
-of the partition's 5,626 registers and compares the other 101 (history
-registers of the lanes) by 64 random runs of 20,000 cycles only.
+A0 was rebuilt from a clean checkout on the pinned thread count, and every
+layout came out equal to runs P2 and T2. B0 is an ECO on those databases. Each
+figure below names its run in `runs/`, whose records give the commands.
+
+| Target | Limit | A0 | B0 | Runs | State |
+|---|---|---|---|---|---|
+| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | +39.8 ps | SO4, SB1 | met |
+| hold, partition, FF | 0 ps, 5 ps (B0 10 ps) uncertainty | +11.5 ps | +8.2 ps | SO4, SB1 | met |
+| setup / hold, top | 0 ps | +98.4 / +9.6 ps | +98.4 / +4.5 ps | ST4, TB1 | met |
+| flat setup / hold across both levels | 0 ps | +37.6 / +9.8 ps | +37.6 / +4.8 ps | F1, BC1 | met |
+| clock skew over both levels | 100 ps | 29.1 ps SS | 29.4 ps SS | F1, BC1 | met |
+| insertion delay through the hierarchy | 595 ps | 382.2 ps SS | 382.5 ps SS | F1, BC1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps | 188 / 178 / 19 ps | F1, BC1 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | SC1, BL1 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | SO4, SB1 | met |
+| standard-cell power, all ports quiet, over full load | 15% | 3.44% | 3.45% | SC1, BL1 | met |
+| SLVT share | 28% of cells | 1.70% | 1.67% | SC1, BC1 | met |
+| transition on data nets, partition / top | 100 ps (B0 75 ps) | 71.1 / 75.3 ps | 66.7 / 71.1 ps | SO4, B1, SB1, E1 | met |
+| transition on the top's clock trunk | 100 ps (B0 75 ps) | 85.9 ps | 85.9 ps | ST4, TB1 | open in B0 |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | 0.26% / 1.40% | SO4, ST4, SB1, TB1 | met |
+| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | same | SO4, ST4 | met |
+| B0 moved instances per partition | 3% (873) | | 0 | SB1 | met |
+| B0 hold cells over cell area, partition / top | under 8% | 3.51% / 10.37% | 4.40% / 7.39% | B1, BC1 | met in B0 |
+| B0 netlists equal to A0 | proved | | 22,520 and 14,194 points | EQ1 | met |
+| DRC and LVS | no error beyond a stock block's | passed, sampled windows | passed, sampled windows | SO4, ST4, SB1, TB1, D1 | met, coverage open |
+| coverage of lines and branches | 90% | 99.2% / 97.6% | same | SO4, SB1 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | SO4, ST4, SB1, TB1 | met |
+| scan shift through every chain | 36 chains | all pass | all pass | SC1, BC1 | met |
+| no unknown control output after reset | none | none | none | SC1, BC1 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | within 0.03 ps | HO1, HO2 | met |
+
+What is open:
+
+- The B0 top's clock trunk. The locked B0 limits hold every pin to 75 ps,
+  clock pins too, while the requirements tighten data nets alone and freeze
+  the clock tree. The trunk's wire reads 85.9 ps at `clkbuf_trunk_middle/A`,
+  as in A0, and no added or resized cell can change it. It is the one row of
+  `signoff/pending`, so `vdfe_top_b0` is SIGNOFF OPEN and fails the release
+  bars. Rerouting the wire at three times the spacing brought it to 74.9 ps in
+  a trial (run E1), which was dropped because it changes the frozen tree.
+- Release 1.0 is not named. `make signoff` builds both steppings and applies
+  the release bars to all four configurations and then every own check, and it
+  cannot end green while the item above stands.
+- DRC runs on sampled windows of about 10 um. Nine seeded draws of the
+  partition together reached 94 of its 120 windows, and the windows left lie mostly on
+  the die's edges (run D1). The top was checked only on the default draw of
+  its whole runs, 238 of 1,188 windows, which the runs do not name.
+- Figures that involve the SRAM paths, SRAM power and IR drop rest on the
+  kit's typical-only SRAM views and are estimates (see `doc/integration.rst`).
+
+Known weaknesses: two mutants survive that change only power (the coefficient
+SRAM enable and a partition's configuration clock gate forced on), which the
+testbench cannot see through the pins. The sign-off rtl check proves all but
+104 of the partition's 17,127 compare points, the lane history registers,
+which rest on 64 random runs of 20,000 cycles. The top's sign-off times the
+partitions through their views, and flat timing is an own check. The B0 top's
+hold cells use the kit's `HB1xp67`, a cell that A0's repair did not use.
+
+The requirements' cell counts are estimates, and the specification corrects
+them to the synthesized sizes (19,842 cells in the partition and 11,653 at the
+top). The locked ceiling of the size check is twice each level's estimate.
 
 The RTL is frozen at commit a58d897. A later RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message.
@@ -85,16 +113,20 @@ the coverage check, the partition flow through scan stitching with its stage che
 that netlist with the RTL, sign-off's early checks of both levels and the
 floorplan check of both levels.
 
-`make route-port gds-port views-port route-top gds-top` builds both levels to
-GDS and the partition's hand-off views; each stage keeps a checkpoint in
-`build/` and is redone only when the content of its inputs changes. The
+`make` builds both steppings of both levels to GDS with their views; each
+stage keeps a checkpoint in `build/` and is redone only when the content of
+its inputs changes, and every layout stage runs on eight threads wherever it
+is built. `make eco-port eco-top` builds B0 from the routed A0 databases. The
 project's own checks are `make flat` (flat timing across both levels),
 `make scan-shift-port scan-shift-top` (every scan chain),
 `make xcheck-port xcheck-top` (no unknown control output after reset),
-`make check-floorplan`, `make slvt-share` and `make idle-power`. `make signoff`
-builds both levels to GDS with their views, runs the sign-off command on the
-partition and then on the top, and then every one of the project's own checks;
-it fails if any of them does.
+`make check-floorplan`, `make slvt-share`, `make latency` and
+`make idle-power`. `make signoff` builds both steppings to GDS with their
+views, applies the sign-off command's release bars to the four configurations
+one after another, and then runs every one of the project's own checks with
+`make check-handoff` and the B0 proofs `make prove-port-b0 prove-top-b0`; it
+fails if any of them does. `make drc-windows` counts the DRC windows that the
+runs in `build/drc/` have drawn.
 
 The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
 constraints, scan shift, the reset check, SLVT share, latency and idle power on
