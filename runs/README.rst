@@ -334,7 +334,7 @@ whole sign-off run without the release bars was made with ``--record``, and
      - `signoff-b0.rst`_
    * - D1
      - vdfe_port, 21e8f72
-     - DRC on seeds 1 to 9
+     - DRC on seeds 1 to 12
      - \-
      - \-
      - \-

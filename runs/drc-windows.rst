@@ -10,7 +10,12 @@ keeps the layout of each window in its folder, though, and
 the die and counts the windows that the runs have drawn together. It counts
 a run only once its report gives drc as passed, and it fails while any window
 is left. It was seen to fail on the folder of a run still in progress, which
-holds its window layouts but no report yet, and on every count below.
+holds its window layouts but no report yet, and on every count below. A first
+version placed each window by the median centre of its layers and put two
+windows of seed 11 on one grid place, which the script's own check refused. A
+few small shapes of a cell at the window's edge had pulled the median; the
+window is now placed by its largest layer, and every seed's 36 layouts fall on
+36 windows.
 
 Each seed ran on the A0 partition of runs P2 and SO4, one run after another
 in the background at ``-j 3``:
@@ -46,54 +51,72 @@ in the background at ``-j 3``:
      - PASS
      - 1,232
      - 12,694 in 11 rules
-     - 14
-     - 70
+     - 15
+     - 71
    * - 4
      - PASS
      - 1,297
      - 13,099 in 11 rules
      - 9
-     - 79
+     - 80
    * - 5
      - PASS
      - 1,233
      - 12,871 in 9 rules
      - 3
-     - 82
+     - 83
    * - 6
      - PASS
      - 1,011
      - 13,512 in 9 rules
      - 6
-     - 88
+     - 89
    * - 7
      - PASS
      - 1,055
      - 12,674 in 10 rules
      - 2
-     - 90
+     - 91
    * - 8
      - PASS
      - 1,106
      - 12,754 in 8 rules
      - 2
-     - 92
+     - 93
    * - 9
      - PASS
      - 1,060
      - 13,150 in 8 rules
      - 2
-     - 94
+     - 95
+   * - 10
+     - PASS
+     - 951
+     - 13,265 in 9 rules
+     - 3
+     - 98
+   * - 11
+     - PASS
+     - 801
+     - 12,622 in 10 rules
+     - 2
+     - 100
+   * - 12
+     - PASS
+     - 859
+     - 13,028 in 11 rules
+     - 0
+     - 100
 
 No marker outside the rules that stock blocks break was found in any draw, so
 no fix was needed. The default draw of the whole runs (SO4, SR1 and the B0 run
 SB1) passed too, but a whole run removes its window layouts, so those windows
 are not counted above.
 
-The draws are not uniform. After the fourth seed each new one added only two
-to six windows, and the 26 windows left after seed 9 lie almost all along the
-die's edges (column 0 and 14, rows 0 and 7), where the rows hold few shapes
-besides the SRAMs, which are black boxes. At this rate the partition would
+The draws are not uniform. After the fourth seed each new one added at most
+six windows, seed 12 none, and the 20 windows left lie almost all along the
+die's edges (columns 0, 1, 13 and 14, rows 0 and 7), where the rows hold few
+shapes besides the SRAMs, which are black boxes. At this rate the partition would
 take many more seeds of about 20 minutes each, so full coverage of the
 partition was not reached. The top, whose draw takes about 40 minutes on ten
 cores, was checked only on the default draws of its whole runs (ST4, TR1 and

@@ -6,32 +6,36 @@ import glob
 import json
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
 
 
 # a window's layout holds the die's outline and the shapes of the cells and wires that reach into the window, a
-# little beyond its edges; the window is placed by the median centre of the layers that stay near its size
+# little beyond its edges; the window is placed by the centre of its largest layer that stays near its size, since
+# a few small shapes of a cell at its edge can sit far from the centre
 def window_centres(folder, size):
     centres = []
     for path in sorted(glob.glob(os.path.join(folder, "window*.gds"))):
         layout = db.Layout()
         layout.read(path)
         top = layout.top_cell()
-        xs = []
-        ys = []
+        largest = None
         for layer in layout.layer_indexes():
             box = top.dbbox(layer)
             if box.empty() or box.width() > 1.5 * size or box.height() > 1.5 * size:
                 continue
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-        if not xs:
+            if largest is None or box.area() > largest.area():
+                largest = box
+        if largest is None:
             raise SystemExit(f"drc windows: FAIL: {path} holds no layer of a window's size")
-        centres.append((statistics.median(xs), statistics.median(ys)))
+        centres.append((largest.center().x, largest.center().y))
     return centres
+
+
+def seed_order(folder):
+    digits = "".join(character for character in folder if character.isdigit())
+    return (int(digits) if digits else 0, folder)
 
 
 def die_size(path):
@@ -61,7 +65,7 @@ def main():
     columns = math.ceil(arguments.die[0] / arguments.size - 1e-6)
     rows = math.ceil(arguments.die[1] / arguments.size - 1e-6)
     drawn = set()
-    for folder in arguments.folders:
+    for folder in sorted(arguments.folders, key=seed_order):
         # only a finished run whose drc passed counts, and a window layout is written before the deck runs on it
         report_path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
         try:

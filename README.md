@@ -74,8 +74,8 @@ What is open:
 - Release 1.0 is not named. `make signoff` builds both steppings and applies
   the release bars to all four configurations and then every own check, and it
   cannot end green while the item above stands.
-- DRC runs on sampled windows of about 10 um. Nine seeded draws of the
-  partition together reached 94 of its 120 windows, and the windows left lie mostly on
+- DRC runs on sampled windows of about 10 um. Twelve seeded draws of the
+  partition together reached 100 of its 120 windows, and the windows left lie mostly on
   the die's edges (run D1). The top was checked only on the default draw of
   its whole runs, 238 of 1,188 windows, which the runs do not name.
 - Figures that involve the SRAM paths, SRAM power and IR drop rest on the
