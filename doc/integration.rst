@@ -73,8 +73,9 @@ Steppings
 B0 keeps A0's RTL, floorplan, pins, macros, power grid and clock tree. Its
 LEF is A0's, and only the netlists, parasitics, timing views and GDS differ.
 The partition gains 515 hold and slew buffers and has 96 cells resized, with
-no existing cell moved. At the top, 4,186 of A0's hold buffers take the kit's
-delay cell ``HB1xp67``, one cell is added and one resized cell moved by a row
+no existing cell moved. At the top, 4,184 of A0's 4,189 hold buffers take the
+kit's delay cell ``HB1xp67``, the slew repair adds one buffer and resizes two
+cells, and one of those moves by a row, so 4,186 cells are resized in all
 (run E1). Each B0 netlist is proved equal to the A0 netlist of its level,
 scan paths included (run EQ1).
 
