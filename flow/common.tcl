@@ -94,6 +94,38 @@ proc save_stage {} {
   }
 }
 
+# checks, database and parasitics of a finished layout, then its figures
+# the database, DEF and netlist are written ahead of extraction, which drops the router's patches. Each corner reads
+# the parasitics of its own, or the fast corner keeps the slow one's.
+proc finish_stage {reports} {
+  connect_supplies
+  check_placement
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  save_stage
+
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics
+  set spef [file rootname $::env(FLOW_OUTPUT)].spef
+  write_spef $spef
+  foreach scene {ss ff} {
+    read_spef -corner $scene $spef
+  }
+  report_stage $reports
+  check_case_analysis_limits
+
+  set partitions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      lappend partitions $inst
+    }
+  }
+  if {$partitions ne ""} {
+    check_clock_window $partitions
+  }
+}
+
 # timing, clock and area figures of a stage at both corners
 proc report_stage {reports} {
   report_worst_slack -max > $reports.slack

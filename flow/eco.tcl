@@ -217,35 +217,7 @@ detailed_route -output_drc $route_reports.drc -bottom_routing_layer $bottom_rout
   -top_routing_layer $top_routing_layer -verbose 1
 check_antennas -report_file $route_reports.antenna
 
-# fill and checks
+# fill, checks and extraction
 filler_placement -prefix FILLER_ $fill_cells
-connect_supplies
-check_placement
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-# the database, DEF and netlist are written ahead of extraction, which drops the router's patches
-save_stage
-
-# extraction
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics
-set spef [file rootname $::env(FLOW_OUTPUT)].spef
-write_spef $spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $spef
-}
-report_stage $reports
+finish_stage $reports
 eco_figures B0
-check_case_analysis_limits
-
-set partitions {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-    lappend partitions $inst
-  }
-}
-if {$partitions ne ""} {
-  check_clock_window $partitions
-}
