@@ -144,14 +144,19 @@ $(1)/final.odb: $(1)/11_finish.hash
 
 $(1)/8_cts.odb $(1)/9_grt.odb $(1)/10_drt.odb $(1)/final.odb: private LIBERTY_FAST = $(4)
 
-$(1)/final.gds: $(1)/final.odb scripts/def2gds.py $(5)
-	$(PYTHON) scripts/def2gds.py --def $(1)/final.def --out $$@ $$(foreach lef,$$(LEF_FILES),--lef $$(lef)) \
-	  $$(foreach gds,$(KIT_GDS) $(5),--gds $$(gds)) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt > $(1)/final_gds.log 2>&1 \
-	  || { tail -20 $(1)/final_gds.log; exit 1; }
 $(1)/layout.png: $(1)/final.gds scripts/gds2png.py
 	$(PYTHON) scripts/gds2png.py --gds $$< --out $$@
 endef
 $(eval $(call late_stages,$(PORT),vdfe_port,$(PORT_SDC),$(KIT_LIBERTY_FAST)))
+
+# GDS of a level, merged with the GDS of the blocks that it places
+define gds
+$(1)/final.gds: $(1)/final.odb scripts/def2gds.py $(2)
+	$(PYTHON) scripts/def2gds.py --def $(1)/final.def --out $$@ $$(foreach lef,$$(LEF_FILES),--lef $$(lef)) \
+	  $$(foreach gds,$(KIT_GDS) $(2),--gds $$(gds)) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt > $(1)/final_gds.log 2>&1 \
+	  || { tail -20 $(1)/final_gds.log; exit 1; }
+endef
+$(eval $(call gds,$(PORT)))
 
 # hand-off views of a level: the abstract, and each corner's timing in a session of its own, because with
 # several corners loaded the fast view takes the slow delays
@@ -177,12 +182,46 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	SYNTH_CELLS=$(TOP)/1_synth.cells SYNTH_NETLIST=$@ $(synthesize)
 
 $(eval $(call stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIB)))
-$(eval $(call late_stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS),$(KIT_LIBERTY_FAST) $(PORT)/vdfe_port_ff.lib,$(PORT)/final.gds))
+$(eval $(call late_stages,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LEF) $(PORT_VIEWS_LIBS),$(KIT_LIBERTY_FAST) $(PORT)/vdfe_port_ff.lib))
+$(eval $(call gds,$(TOP),$(PORT)/final.gds))
 
 # top views for chip integration
 TOP_VIEWS_LEF := $(TOP)/vdfe_top.lef
 TOP_VIEWS_LIBS := $(TOP)/vdfe_top_ss.lib $(TOP)/vdfe_top_tt.lib $(TOP)/vdfe_top_ff.lib
 $(eval $(call views,$(TOP),vdfe_top,$(TOP_SDC) $(PORT_VIEWS_LIBS),$(PORT)/vdfe_port_tt.lib,$(PORT)/vdfe_port_ff.lib))
+
+# B0 stepping
+# an ECO stage on each routed A0 database, timed at the slow and the fast corner together, then the views and GDS
+# as for A0; the B0 top reads the B0 partition's views
+build/vdfe_port/final.spef build/vdfe_top/final.spef: %.spef: %.odb ;
+
+define eco_stage
+$(1)/eco.hash: build/$(2)/final.odb build/$(2)/final.spef tools/stage.tcl flow/common.tcl flow/eco.tcl \
+  flow/eco_$(2).cfg.tcl flow/$(2).cfg.tcl $(3) FORCE
+	$$(call hash)
+$(1)/final.odb: $(1)/eco.hash
+	$$(call layout,eco,build/$(2)/final.odb,$(1)/final.def,$(1)/final.v,$(1)/eco)
+$(1)/final.spef $(1)/final.def $(1)/final.v: $(1)/final.odb ;
+$(1)/final.odb: private LIBERTY_FAST = $(4)
+endef
+
+$(PORT_B0)/%: DESIGN = vdfe_port
+$(PORT_B0)/%: SDC = $(PORT_B0_SDC)
+$(PORT_B0)/%: SETTINGS = flow/vdfe_port.cfg.tcl
+$(PORT_B0)/%: LIBERTY = $(KIT_LIBERTY)
+$(PORT_B0)/%: LEF_FILES = $(KIT_LEF)
+$(eval $(call eco_stage,$(PORT_B0),vdfe_port,$(PORT_B0_SDC),$(KIT_LIBERTY_FAST)))
+$(eval $(call views,$(PORT_B0),vdfe_port,$(PORT_B0_SDC) $(KIT_LIBERTY_FAST)))
+$(eval $(call gds,$(PORT_B0)))
+
+$(TOP_B0)/%: DESIGN = vdfe_top
+$(TOP_B0)/%: SDC = $(TOP_B0_SDC)
+$(TOP_B0)/%: SETTINGS = flow/vdfe_top.cfg.tcl
+$(TOP_B0)/%: LIBERTY = $(KIT_LIBERTY) $(PORT_B0)/vdfe_port_ss.lib
+$(TOP_B0)/%: LEF_FILES = $(KIT_LEF) $(PORT_B0)/vdfe_port.lef
+$(eval $(call eco_stage,$(TOP_B0),vdfe_top,$(TOP_B0_SDC) $(PORT_B0_VIEWS),$(KIT_LIBERTY_FAST) $(PORT_B0)/vdfe_port_ff.lib))
+$(eval $(call views,$(TOP_B0),vdfe_top,$(TOP_B0_SDC) $(PORT_B0_VIEWS),$(PORT_B0)/vdfe_port_tt.lib,$(PORT_B0)/vdfe_port_ff.lib))
+$(eval $(call gds,$(TOP_B0),$(PORT_B0)/final.gds))
 
 # equivalence of the netlist that the placement flow leaves
 $(PORT)/proof.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb $(prove_inputs) FORCE
@@ -209,6 +248,12 @@ place-top: $(TOP)/7_dpl.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds $(TOP)/layout.png
 views-top: $(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)
+eco-port: $(PORT_B0)/final.odb
+views-port-b0: $(PORT_B0_VIEWS)
+gds-port-b0: $(PORT_B0)/final.gds
+eco-top: $(TOP_B0)/final.odb
+views-top-b0: $(TOP_B0_VIEWS)
+gds-top-b0: $(TOP_B0)/final.gds
 prove-port: $(PORT)/proof.pass
 ci: model bench mutants coverage gpl-port prove-port early-port early-top check-floorplan
 
@@ -225,4 +270,4 @@ signoff: gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top
 	  test $$status -eq 0
 
 .PHONY: all synth-port gpl-port place-port route-port gds-port views-port prove-port synth-top place-top route-top \
-  gds-top views-top check-floorplan ci signoff
+  gds-top views-top eco-port views-port-b0 gds-port-b0 eco-top views-top-b0 gds-top-b0 check-floorplan ci signoff
