@@ -17,7 +17,7 @@ $(1)/handoff/$(2).$(5).$(6).latency: $(1)/handoff/$(2).spef $(3)/$(2).$(5).sdc s
 	  $$(call handoff_openroad,scripts/handoff_latency.tcl,$$@.log)
 
 $(1)/handoff/check/$(5).$(6)/figures.txt: $(1)/final.odb $(1)/handoff/$(2).spef $(1)/handoff/$(2).$(5).sdc \
-  scripts/handoff_timing.tcl $(if $(4),$(4)/vdfe_port_$(6).lib)
+  scripts/handoff_timing.tcl scripts/annotation.tcl $(if $(4),$(4)/vdfe_port_$(6).lib)
 	mkdir -p $$(@D)
 	HANDOFF_LIBERTY='$$(call kit_liberty,$(7)) $(if $(4),$(4)/vdfe_port_$(6).lib)' HANDOFF_NETLIST=$(1)/final.v \
 	  HANDOFF_DESIGN=$(2) HANDOFF_SPEF=$(1)/handoff/$(2).spef HANDOFF_SDC=$(1)/handoff/$(2).$(5).sdc \

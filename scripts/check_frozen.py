@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-from layout_def import Layout, LayoutError, is_block, read_lef
+from layout_def import LayoutError, is_block, read_lef, read_start_and_layout
 
 SHOWN = 5
 
@@ -91,11 +91,7 @@ def main():
 
     try:
         lef = read_lef(arguments.lef)
-        start = Layout(arguments.start)
-        layout = Layout(arguments.def_file)
-        if start.design != layout.design or start.units != layout.units:
-            raise LayoutError(f"{start.path} holds {start.design} in {start.units} units a micron, "
-                              f"{layout.path} {layout.design} in {layout.units}")
+        start, layout = read_start_and_layout(arguments.start, arguments.def_file)
         before_macros, after_macros = macros_of(start, lef), macros_of(layout, lef)
         before_pins, after_pins = supply_pins(start), supply_pins(layout)
         before_wires, after_wires = start.special_wires(), layout.special_wires()

@@ -4,7 +4,7 @@ import argparse
 import collections
 import sys
 
-from layout_def import Layout, LayoutError, is_block, is_physical, read_lef
+from layout_def import LayoutError, is_block, is_physical, read_lef, read_start_and_layout
 
 
 # an ECO may move at most this share of a partition's existing instances; the top has no such bound
@@ -36,11 +36,7 @@ def main():
 
     try:
         macros = read_lef(arguments.lef)
-        start = Layout(arguments.start)
-        layout = Layout(arguments.def_file)
-        if start.design != layout.design or start.units != layout.units:
-            raise LayoutError(f"{start.path} holds {start.design} in {start.units} units a micron, "
-                              f"{layout.path} {layout.design} in {layout.units}")
+        start, layout = read_start_and_layout(arguments.start, arguments.def_file)
         before, before_physical = split(start, macros)
         after, after_physical = split(layout, macros)
     except (LayoutError, OSError) as error:

@@ -10,6 +10,7 @@ foreach name {FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST
   }
 }
 set reports $::env(FLAT_REPORTS)
+source scripts/annotation.tcl
 file mkdir $reports
 file delete -force $reports/figures.txt $reports/figures.part
 foreach file [list {*}$::env(FLAT_LIBERTY) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
@@ -96,36 +97,7 @@ set copy [lindex $partitions 0]
 lappend missing {*}[missing_nets $::env(FLAT_PARTITION_SPEF) [get_nets $copy/*] $copy/]
 puts $figures "nets_missing_from_spef [llength $missing] [lrange $missing 0 4]"
 
-# a driver counts as unannotated only where its net has a load, since repair leaves a few dangling outputs
-report_parasitic_annotation -report_unannotated > $reports/annotation.txt
-set file [open $reports/annotation.txt]
-set lines [split [read $file] \n]
-close $file
-set sections 0
-set unannotated {}
-foreach line $lines {
-  set line [string trim $line]
-  if {$line eq ""} continue
-  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
-    incr sections
-    continue
-  }
-  if {[llength $line] != 1} {
-    error "flat timing: unexpected line in the annotation report: $line"
-  }
-  set driver [get_pins -quiet $line]
-  if {$driver eq ""} {
-    error "flat timing: annotation report names an unknown pin $line"
-  }
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net in {"" NULL}} continue
-  if {[llength [get_pins -quiet -of_objects $net]] > 1} {
-    lappend unannotated $line
-  }
-}
-if {$sections != 2} {
-  error "flat timing: the annotation report has $sections of its two sections"
-}
+set unannotated [unannotated_drivers $reports "flat timing"]
 puts $figures "unannotated_nets [llength $unannotated] [lrange $unannotated 0 4]"
 
 # constraints on the built tree

@@ -4,6 +4,7 @@ foreach name {HANDOFF_LIBERTY HANDOFF_NETLIST HANDOFF_DESIGN HANDOFF_SPEF HANDOF
   }
 }
 set reports $::env(HANDOFF_REPORTS)
+source scripts/annotation.tcl
 file mkdir $reports
 file delete -force $reports/figures.txt $reports/figures.part
 foreach file [list {*}$::env(HANDOFF_LIBERTY) $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)] {
@@ -33,39 +34,7 @@ puts $figures "unlinked_cells [llength $unlinked] [lrange $unlinked 0 4]"
 
 read_spef $::env(HANDOFF_SPEF)
 
-# a driver counts as unannotated only where its net has a load, since repair leaves a few dangling outputs
-report_parasitic_annotation -report_unannotated > $reports/annotation.txt
-set file [open $reports/annotation.txt]
-set lines [split [read $file] \n]
-close $file
-set sections 0
-set unannotated {}
-foreach line $lines {
-  set line [string trim $line]
-  if {$line eq ""} continue
-  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
-    incr sections
-    continue
-  }
-  if {[llength $line] != 1} {
-    error "hand-off timing: unexpected line in the annotation report: $line"
-  }
-  set driver [get_pins -quiet $line]
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $line]
-  }
-  if {$driver eq ""} {
-    error "hand-off timing: annotation report names an unknown pin $line"
-  }
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net in {"" NULL}} continue
-  if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    lappend unannotated $line
-  }
-}
-if {$sections != 2} {
-  error "hand-off timing: the annotation report has $sections of its two sections"
-}
+set unannotated [unannotated_drivers $reports "hand-off timing"]
 puts $figures "unannotated_nets [llength $unannotated] [lrange $unannotated 0 4]"
 
 # the hand-off constraints alone

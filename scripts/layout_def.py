@@ -162,3 +162,13 @@ class Layout:
                 segments[tuple(current)] += 1
             nets[name] = segments
         return nets
+
+
+def read_start_and_layout(start_path, layout_path):
+    """The layouts before and after an ECO, which must hold the same design in the same units."""
+    start = Layout(start_path)
+    layout = Layout(layout_path)
+    if start.design != layout.design or start.units != layout.units:
+        raise LayoutError(f"{start.path} holds {start.design} in {start.units} units a micron, "
+                          f"{layout.path} {layout.design} in {layout.units}")
+    return start, layout
