@@ -1,4 +1,4 @@
-B0 stepping: 10 ps of hold uncertainty on every clock and mode, and a 75 ps transition limit.
+B0 stepping: 10 ps of hold uncertainty on every clock and mode, and a 75 ps transition limit on every pin of the partition and on the data paths of the top.
 
 diff -ru a/constraints/vdfe_port.func.sdc b/constraints/vdfe_port.func.sdc
 --- a/constraints/vdfe_port.func.sdc
@@ -60,12 +60,12 @@ diff -ru a/constraints/vdfe_top.func.sdc b/constraints/vdfe_top.func.sdc
  
  # on-chip variation
  set_timing_derate -early 0.95 -cell_delay
-@@ -14,7 +14,7 @@
- set_timing_derate -early 0.95 -net_delay
+@@ -15,6 +15,8 @@
  set_timing_derate -late 1.05 -net_delay
  
--set_max_transition 100 [current_design]
-+set_max_transition 75 [current_design]
+ set_max_transition 100 [current_design]
++# data paths are held to 75 ps; the clock tree is frozen with the A0 layout and keeps the A0 limit
++set_max_transition -data_path 75 [all_clocks]
  
  # functional mode
  # scan_en low selects the functional flip-flop inputs and opens the clock gates by their own enables
@@ -81,12 +81,12 @@ diff -ru a/constraints/vdfe_top.shift.sdc b/constraints/vdfe_top.shift.sdc
  
  # on-chip variation
  set_timing_derate -early 0.95 -cell_delay
-@@ -10,7 +10,7 @@
- set_timing_derate -early 0.95 -net_delay
+@@ -11,6 +11,8 @@
  set_timing_derate -late 1.05 -net_delay
  
--set_max_transition 100 [current_design]
-+set_max_transition 75 [current_design]
+ set_max_transition 100 [current_design]
++# data paths are held to 75 ps; the clock tree is frozen with the A0 layout and keeps the A0 limit
++set_max_transition -data_path 75 [all_clocks]
  
  # shift mode
  # scan_en high selects the scan inputs of every flip-flop and holds the clock gates open

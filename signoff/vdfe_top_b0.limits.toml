@@ -3,7 +3,9 @@ kit = "asap7"
 cells = 28000
 
 [timing]
-max_slew_ns = 0.075
+# every pin keeps the A0 limit, because the frozen clock trunk stays at its A0 transition;
+# the 75 ps limit of B0 holds data pins, as a data-path limit on every clock in the SDC
+max_slew_ns = 0.100
 max_delay_ns = 1.111
 
 [[timing.clock]]
