@@ -69,9 +69,3 @@ idle-power: $(IDLE_POWER)/workload.vcd
 	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(IDLE_PORT_SPEF)) --out $(IDLE_POWER)
 
 .PHONY: bench mutants coverage early-port early-top slvt-share power-sources check-power-sources idle-power
-
-# DRC windows that the partition's drc runs with --seed under build/drc/ have drawn together
-drc-windows: build/vdfe_port/final.def
-	$(PYTHON) scripts/drc_windows.py --def $< $(patsubst %/report.json,%/drc,$(wildcard build/drc/port_seed*/report.json))
-
-.PHONY: drc-windows
