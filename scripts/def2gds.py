@@ -76,9 +76,11 @@ def main():
                 pins += 1
     print(f"def2gds: {pins} pin shapes drawn on their metal")
 
-    # only the design and the cells under it are written
+    # only the design and the cells under it are written, without time stamps, so that a layout built again gives
+    # the same file and the partition's GDS stays the one that its own sign-off run judged
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"def2gds: {top.name} with {len(top.called_cells())} cells under it written to {args.out}")
