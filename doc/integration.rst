@@ -4,7 +4,8 @@ Integration notes
 The block is delivered as the routed ``vdfe_top`` with its eight ``vdfe_port``
 partitions, in two steppings. A0 is the block as built. B0 is an ECO on each
 routed A0 database for an extended-temperature qualification, with 10 ps of
-hold uncertainty and a 75 ps transition limit on data nets. ``make handoff``
+hold uncertainty and a 75 ps transition limit on data nets; the clock trees,
+frozen with A0's layout, keep A0's 100 ps in both steppings. ``make handoff``
 collects the views of both levels and both steppings, A0 in
 ``build/handoff/a0/`` and B0 in ``build/handoff/b0/``, each with a folder per
 level. Every figure below names the run in ``runs/`` that measured it.
@@ -46,8 +47,8 @@ is SIGNOFF OPEN and is not signed off.
    * - hold uncertainty, transition limit
      - 5 ps, 100 ps
      - 5 ps, 100 ps
-     - 10 ps, 75 ps
-     - 10 ps, 75 ps
+     - 10 ps, 75 ps on every pin
+     - 10 ps, 75 ps on data paths, 100 ps on the clock tree
    * - static IR drop (limit 0.4% / 1.6%)
      - 0.24% (SO4)
      - 1.39% (ST4)
@@ -73,18 +74,38 @@ Steppings
 B0 keeps A0's RTL, floorplan, pins, macros, power grid and clock tree. Its
 LEF is A0's, and only the netlists, parasitics, timing views and GDS differ.
 The partition gains 515 hold and slew buffers and has 96 cells resized, with
-no existing cell moved. At the top, 4,184 of A0's 4,189 hold buffers take the
-kit's delay cell ``HB1xp67``, the slew repair adds one buffer and resizes two
-cells, and one of those moves by a row, so 4,186 cells are resized in all
-(run E1). Each B0 netlist is proved equal to the A0 netlist of its level,
-scan paths included (run EQ1).
+no existing cell moved (run E1). At the top, 4,184 of A0's 4,189 hold buffers
+take the kit's delay cell ``HB1xp67`` and the slew repair adds one buffer and
+resizes one cell, so 4,185 cells are resized and none moves (run E2). Each B0
+netlist is proved equal to the A0 netlist of its level, scan paths included
+(runs EQ1 and E2).
 
-The B0 top does not pass the locked 75 ps limit on one clock pin. The limit
-of the B0 configuration holds every pin, clock pins too, while the
-requirements tighten data nets alone and freeze the clock tree. The partition
-trunk's wire up the central channel reads 85.9 ps at ``clkbuf_trunk_middle/A``,
-as in A0, and no added or resized cell can change it. Every data pin of the B0
-top is under 75 ps. The item stands open in ``signoff/pending``.
+Hold cells of the B0 top. A0's flow keeps the platform's dont-use list, which
+leaves every cell of fractional drive strength (the names with ``xp``, such as
+``HB1xp67``) out of synthesis and repair, to ease routing congestion. The B0
+ECO changes the top's A0 hold buffers to ``HB1xp67`` wherever every end through
+one keeps 8 ps of hold, because each drives one short net, and the smaller cell
+(0.058 um2 against 0.073 for ``BUFx2`` and 0.102 for ``BUFx4``) takes the top's
+hold cells from 10.37% of its cell area to 7.39%, under the 8% that B0 allows.
+DRC and LVS passed with it in every sign-off run of the B0 top (TB1, TBR1,
+TB2 and TB3).
+
+Transition limits. Data nets are held to 75 ps in B0 at both levels, and the
+clock trees, frozen with A0's layout, to A0's 100 ps in both steppings. The
+partition's B0 constraints hold every pin to 75 ps, which its clock tree meets
+as well. The B0 top's constraints, the hand-off files among them, state the two
+limits as ``set_max_transition 100`` on the design and
+``set_max_transition -data_path 75`` on every clock. The sign-off command's
+timer counts every pin of a propagated clock as a data-path pin, so its
+electrical check holds the trunk pin ``clkbuf_trunk_middle/A`` to 75 ps as well
+and reads 85.9 ps at SS (83.1 at TT, 82.5 at FF), as in A0. That item stands
+in ``signoff/pending`` as a tool row, so ``vdfe_top_b0`` is SIGNOFF OPEN and
+fails the release bars. The project's own check ``make slew-top-b0`` stands
+in for it: on the sign-off run's netlist and parasitics, every data pin of the
+B0 top is under 75 ps (worst 70.0 ps at SS) and every clock-network pin under
+100 ps (worst 85.9 ps), at SS, TT and FF in both modes (run SL1). A chip-level
+timing run in the same timer reads the hand-off constraints the same way and
+will flag the trunk pin against 75 ps.
 
 Obligations of the chip
 -----------------------

@@ -560,6 +560,7 @@ A0 ships as built. The B0 stepping raises the hold uncertainty to 10 ps and
 tightens the data-net transition limit to 75 ps for a customer's
 extended-temperature qualification. B0 is an ECO on each routed A0 database, in
 which the RTL, floorplan, pins, macros, power grid and clock tree stay frozen.
+The frozen clock trees keep the A0 transition limit of 100 ps.
 The ECO may add and resize cells and move at most 3% of the existing instances
 of a partition, setup must still close, and hold buffers must stay under 8% of
 the cell area. The 53% utilization leaves room for this. A0 repair is run with a

@@ -122,7 +122,7 @@ slew_scene = mkdir -p $(B0_SLEW)/$(1).$(2) && \
 
 slew-top-b0: $(B0_SDC_FILES)
 	rm -rf $(B0_SLEW)
-	status=0; \
+	@status=0; \
 	  $(foreach mode,func shift,$(foreach corner,SS/ss TT/tt FF/ff,\
 	    $(call slew_scene,$(mode),$(firstword $(subst /, ,$(corner))),$(lastword $(subst /, ,$(corner)))))) \
 	  test $$status -eq 0

@@ -60,16 +60,16 @@ vdfe_top_b0,bench_latency_cycles,12
 vdfe_top_b0,bench_quiet_end_ns,32642
 vdfe_top_b0,bench_quiet_start_ns,32197
 vdfe_top_b0,bench_symbols_per_kcycle,1000
-vdfe_top_b0,cell_area_um2,3308.32
+vdfe_top_b0,cell_area_um2,3308.3
 vdfe_top_b0,core_area_um2,113350
 vdfe_top_b0,die_area_um2,114810
 vdfe_top_b0,excepted_endpoints,398
 vdfe_top_b0,exceptions,16
-vdfe_top_b0,hold_slack_ns,0.00454
+vdfe_top_b0,hold_slack_ns,0.004637
 vdfe_top_b0,max_delays_ns,1.111
 vdfe_top_b0,period_ns,1.111
 vdfe_top_b0,power_mw,153.456
-vdfe_top_b0,setup_slack_ns,0.098411
+vdfe_top_b0,setup_slack_ns,0.098439
 vdfe_top_b0,synth_cells,11653
 vdfe_top_b0,timed_endpoints,15527
-vdfe_top_b0,wire_length_um,390072
+vdfe_top_b0,wire_length_um,390070
