@@ -14,11 +14,14 @@ Sign-off
 --------
 
 Sign-off is the ``signoff`` command, and a level is signed off only by a
-SIGNOFF PASS. Both A0 levels passed whole runs with ``--record`` and with the
-release bars, on a build from a clean checkout of commit 21e8f72. The B0
-partition passed the same on the B0 layouts of commit 77c23db (SB1, then SBR1). The
-B0 top passed every check but one, whose open item is explained below, so it
-is SIGNOFF OPEN and is not signed off.
+SIGNOFF PASS. ``make signoff`` from a clean checkout of commit 2fd6700 (run
+RS1) rebuilt both steppings, byte for byte the layouts of the record runs, and
+applied the release bars to each configuration. Both A0 levels (records SO4
+and ST4) and the B0 partition (record SB2) passed them. The B0 top (record
+TB3, SIGNOFF OPEN) failed them on its slew items alone, a tool row explained
+under Steppings below, so it is not signed off and release 1.0 is not named.
+DRC and LVS are judged by the sign-off command on the windows of the die that
+it draws in each run, and passed in every whole run of every level.
 
 .. list-table::
    :header-rows: 1
@@ -30,20 +33,20 @@ is SIGNOFF OPEN and is not signed off.
      - B0 partition
      - B0 top
    * - verdict, release bars
-     - PASS (SR1)
-     - PASS (TR1)
-     - PASS (SBR1)
-     - FAIL (TBR1), one item open in TB1, see below
+     - PASS (RS1)
+     - PASS (RS1)
+     - PASS (RS1)
+     - FAIL (RS1), one tool row open in TB3, see below
    * - setup slack, SS, 5% OCV
      - +39.8 ps (SO4)
      - +98.4 ps (ST4)
-     - +39.8 ps (SB1)
-     - +98.4 ps (TB1)
+     - +39.8 ps (SB2)
+     - +98.4 ps (TB3)
    * - hold slack, FF
      - +11.5 ps (SO4)
      - +9.6 ps (ST4)
-     - +8.2 ps (SB1)
-     - +4.5 ps (TB1)
+     - +8.2 ps (SB2)
+     - +4.6 ps (TB3)
    * - hold uncertainty, transition limit
      - 5 ps, 100 ps
      - 5 ps, 100 ps
@@ -52,21 +55,21 @@ is SIGNOFF OPEN and is not signed off.
    * - static IR drop (limit 0.4% / 1.6%)
      - 0.24% (SO4)
      - 1.39% (ST4)
-     - 0.26% (SB1)
-     - 1.40% (TB1)
+     - 0.26% (SB2)
+     - 1.40% (TB3)
    * - power, full load, TT
      - 17.7 mW (SO4)
      - 153.8 mW (ST4)
-     - 17.8 mW (SB1)
-     - 153.5 mW (TB1)
+     - 17.8 mW (SB2)
+     - 153.5 mW (TB3)
 
 Flat timing across both levels, an own check, passes at SS and FF in both
-steppings: setup +37.6 ps and hold +9.8 ps in A0 (F1), and setup +37.6 ps and
-hold +4.8 ps with 10 ps of hold uncertainty in B0 (BC1), with the clock
+steppings: setup +37.6 ps and hold +9.8 ps in A0 (F1, RS1), and setup +37.6 ps and
+hold +4.8 ps with 10 ps of hold uncertainty in B0 (BC1, RS1), with the clock
 skew, insertion delay and the T, I and window budgets of the specification.
 On the routed netlists of both levels the testbench's workload measures a
 latency of 12 cycles and a standard-cell power with all ports quiet of 3.44%
-of full load in A0 (SC1) and 3.45% in B0 (BL1), against 13 cycles and 15%.
+of full load in A0 (SC1, RS1) and 3.45% in B0 (BL1, RS1), against 13 cycles and 15%.
 
 Steppings
 ---------
@@ -88,7 +91,7 @@ one keeps 8 ps of hold, because each drives one short net, and the smaller cell
 (0.058 um2 against 0.073 for ``BUFx2`` and 0.102 for ``BUFx4``) takes the top's
 hold cells from 10.37% of its cell area to 7.39%, under the 8% that B0 allows.
 DRC and LVS passed with it in every sign-off run of the B0 top (TB1, TBR1,
-TB2 and TB3).
+TB2, TB3 and RS1).
 
 Transition limits. Data nets are held to 75 ps in B0 at both levels, and the
 clock trees, frozen with A0's layout, to A0's 100 ps in both steppings. The

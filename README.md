@@ -20,47 +20,52 @@ format are in `doc/interface.rst`, the review of the plan is
 
 ## Status
 
-Both steppings of both levels have been through the sign-off command. Three
-of the four configurations are signed off with SIGNOFF PASS, and the B0 top is
-SIGNOFF OPEN on one item that a locked limit sets beyond the requirements.
+Release 1.0 is not named. `make signoff` from a clean checkout of commit
+2fd6700 (run RS1) rebuilt both steppings of both levels to GDS, byte for byte
+the layouts of the record runs, and applied the release bars to all four
+configurations. Three are signed off with SIGNOFF PASS; the B0 top failed the
+release bars on one item alone, the slew items of its electrical check, which
+stand in `signoff/pending` as a tool row (below), so `make signoff` cannot end
+green.
 
-| Configuration | Record run | Release run | Verdict | Layouts of commit |
-|---|---|---|---|---|
-| `vdfe_port` (A0) | SO4 | SR1 | PASS, release PASS | 21e8f72, equal to P2 |
-| `vdfe_top` (A0) | ST4 | TR1 | PASS, release PASS | 21e8f72, equal to T2 |
-| `vdfe_port_b0` | SB1 | SBR1 | PASS, release PASS | 77c23db (run E1) |
-| `vdfe_top_b0` | TB1 | TBR1 | OPEN, release FAIL | 77c23db (run E1) |
+| Configuration | Record run | Release run | Verdict |
+|---|---|---|---|
+| `vdfe_port` (A0) | SO4 PASS | RS1 PASS | signed off |
+| `vdfe_top` (A0) | ST4 PASS | RS1 PASS | signed off |
+| `vdfe_port_b0` | SB2 PASS | RS1 PASS | signed off |
+| `vdfe_top_b0` | TB3 OPEN | RS1 FAIL | open on the tool row alone |
 
-A0 was rebuilt from a clean checkout on the pinned thread count, and every
-layout came out equal to runs P2 and T2. B0 is an ECO on those databases. Each
-figure below names its run in `runs/`, whose records give the commands.
+B0 is an ECO on the A0 databases (runs E1 for the partition and E2 for the
+top). The figures below are those of RS1's release runs and own checks where
+RS1 gives them, and every figure names its run in `runs/`, whose records give
+the commands.
 
 | Target | Limit | A0 | B0 | Runs | State |
 |---|---|---|---|---|---|
-| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | +39.8 ps | SO4, SB1 | met |
-| hold, partition, FF | 0 ps, 5 ps (B0 10 ps) uncertainty | +11.5 ps | +8.2 ps | SO4, SB1 | met |
-| setup / hold, top | 0 ps | +98.4 / +9.6 ps | +98.4 / +4.5 ps | ST4, TB1 | met |
-| flat setup / hold across both levels | 0 ps | +37.6 / +9.8 ps | +37.6 / +4.8 ps | F1, BC1 | met |
-| clock skew over both levels | 100 ps | 29.1 ps SS | 29.4 ps SS | F1, BC1 | met |
-| insertion delay through the hierarchy | 595 ps | 382.2 ps SS | 382.5 ps SS | F1, BC1 | met |
-| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps | 188 / 178 / 19 ps | F1, BC1 | met |
-| latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | SC1, BL1 | met |
-| throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | SO4, SB1 | met |
-| standard-cell power, all ports quiet, over full load | 15% | 3.44% | 3.45% | SC1, BL1 | met |
-| SLVT share | 28% of cells | 1.70% | 1.67% | SC1, BC1 | met |
-| transition on data nets, partition / top | 100 ps (B0 75 ps) | 71.1 / 75.3 ps | 66.7 / 71.1 ps | SO4, B1, SB1, E1 | met |
-| transition on the top's clock trunk | 100 ps (B0 75 ps) | 85.9 ps | 85.9 ps | ST4, TB1 | open in B0 |
-| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | 0.26% / 1.40% | SO4, ST4, SB1, TB1 | met |
-| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | same | SO4, ST4 | met |
-| B0 moved instances per partition | 3% (873) | | 0 | SB1 | met |
-| B0 hold cells over cell area, partition / top | under 8% | 3.51% / 10.37% | 4.40% / 7.39% | B1, BC1 | met in B0 |
-| B0 netlists equal to A0 | proved | | 22,520 and 14,194 points | EQ1 | met |
-| DRC and LVS | no error beyond a stock block's | passed | passed | SO4, ST4, SB1, TB1 (D1) | met |
-| coverage of lines and branches | 90% | 99.2% / 97.6% | same | SO4, SB1 | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | SO4, ST4, SB1, TB1 | met |
-| scan shift through every chain | 36 chains | all pass | all pass | SC1, BC1 | met |
-| no unknown control output after reset | none | none | none | SC1, BC1 | met |
-| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | within 0.03 ps | HO1, HO2 | met |
+| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | +39.8 ps | RS1 | met |
+| hold, partition, FF | 0 ps, 5 ps (B0 10 ps) uncertainty | +11.5 ps | +8.2 ps | RS1 | met |
+| setup / hold, top | 0 ps | +98.4 / +9.6 ps | +98.4 / +4.6 ps | RS1 | met |
+| flat setup / hold across both levels | 0 ps | +37.6 / +9.8 ps | +37.6 / +4.8 ps | RS1 | met |
+| clock skew over both levels | 100 ps | 29.1 ps SS | 29.4 ps SS | RS1 | met |
+| insertion delay through the hierarchy | 595 ps | 382.2 ps SS | 382.5 ps SS | RS1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps | 188 / 178 / 19 ps | RS1 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | RS1 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | RS1 | met |
+| standard-cell power, all ports quiet, over full load | 15% | 3.44% | 3.45% | RS1 | met |
+| SLVT share | 28% of cells | 1.70% | 1.67% | RS1 | met |
+| transition on data nets, partition / top | 100 ps in A0, 75 ps in B0 (every pin of the B0 partition) | 71.1 / 75.3 ps | 66.7 / 70.0 ps | B1, SB1, SL1, RS1 | met |
+| transition on the top's clock trunk | 100 ps in both steppings | 85.9 ps | 85.9 ps | RS1, SL1 | met by the own check; the B0 top's sign-off item open (tool) |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | 0.26% / 1.40% | RS1 | met |
+| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | same | RS1 | met |
+| B0 moved instances per partition | 3% (873) | | 0 | RS1 | met |
+| B0 hold cells over cell area, partition / top | under 8% | 3.51% / 10.37% | 4.40% / 7.39% | B1, RS1 | met in B0 |
+| B0 netlists equal to A0 | proved | | 22,520 and 14,194 points | RS1 | met |
+| DRC and LVS | no error beyond a stock block's | passed | passed | RS1 (D1) | met |
+| coverage of lines and branches | 90% | 99.2% / 97.6% | same | RS1 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | RS1 | met |
+| scan shift through every chain | 36 chains | all pass | all pass | RS1 | met |
+| no unknown control output after reset | none | none | none | RS1 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | within 0.03 ps | RS1 | met |
 
 DRC and LVS are judged by the sign-off command on the windows of the die that
 it draws in each run, and passed in every whole run; run D1 adds twelve further
@@ -68,16 +73,18 @@ seeded DRC draws of the partition, all passed.
 
 What is open:
 
-- The B0 top's clock trunk. The locked B0 limits hold every pin to 75 ps,
-  clock pins too, while the requirements tighten data nets alone and freeze
-  the clock tree. The trunk's wire reads 85.9 ps at `clkbuf_trunk_middle/A`,
-  as in A0, and no added or resized cell can change it. It is the one row of
-  `signoff/pending`, so `vdfe_top_b0` is SIGNOFF OPEN and fails the release
-  bars. Rerouting the wire at three times the spacing brought it to 74.9 ps in
-  a trial (run E1), which was dropped because it changes the frozen tree.
-- Release 1.0 is not named. `make signoff` builds both steppings and applies
-  the release bars to all four configurations and then every own check, and it
-  cannot end green while the item above stands.
+- The B0 top's slew items (`vdfe_top_b0:electrical:slew/*`, a tool row).
+  The locked limits keep 100 ps on every pin of the B0 top, and its
+  constraints add `set_max_transition -data_path 75` on every clock. The timer
+  that the sign-off command runs counts every pin of a propagated clock as a
+  data-path pin, so the electrical check holds the frozen clock trunk to 75 ps
+  too and reads 85.9 ps at `clkbuf_trunk_middle/A` at SS (83.1 TT, 82.5 FF),
+  as in A0; a `-clock_path` limit reaches no pin in that timer. The own check
+  `make slew-top-b0` stands in: every data pin of the B0 top is under 75 ps
+  (worst 70.0 ps at SS) and every clock-network pin under 100 ps (worst
+  85.9 ps), at SS, TT and FF in both modes (runs SL1 and RS1). The item keeps
+  `vdfe_top_b0` from SIGNOFF PASS and from the release bars, and with it
+  release 1.0.
 - Figures that involve the SRAM paths, SRAM power and IR drop rest on the
   kit's typical-only SRAM views and are estimates (see `doc/integration.rst`).
 
@@ -87,7 +94,8 @@ testbench cannot see through the pins. The sign-off rtl check proves all but
 104 of the partition's 17,127 compare points, the lane history registers,
 which rest on 64 random runs of 20,000 cycles. The top's sign-off times the
 partitions through their views, and flat timing is an own check. The B0 top's
-hold cells use the kit's `HB1xp67`, a cell that A0's repair did not use.
+hold cells use the kit's `HB1xp67`, a cell that A0's repair leaves out with
+the platform's other fractional-drive cells (see `doc/integration.rst`).
 
 The requirements' cell counts are estimates, and the specification corrects
 them to the synthesized sizes (19,842 cells in the partition and 11,653 at the
@@ -129,8 +137,10 @@ fails if any of them does.
 
 The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
 constraints, scan shift, the reset check, SLVT share, latency and idle power on
-the B0 netlists, hold-buffer area, moved-instance counts and the frozen
-macros and power grid. Their inputs are make variables, so that the same
+the B0 netlists, hold-buffer area, moved-instance counts, the frozen
+macros and power grid, and the B0 top's transitions, data pins against 75 ps
+and clock-network pins against 100 ps (`make slew-top-b0`, which stands in for
+the sign-off command's slew items at the B0 top). Their inputs are make variables, so that the same
 checks run on the A0 layouts (run B1).
 
 `make handoff` collects the views of both steppings for chip integration in
