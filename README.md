@@ -48,7 +48,7 @@ the commands.
 | flat setup / hold across both levels | 0 ps | +37.6 / +9.8 ps | +37.6 / +4.8 ps | RS1 | met |
 | clock skew over both levels | 100 ps | 29.1 ps SS | 29.4 ps SS | RS1 | met |
 | insertion delay through the hierarchy | 595 ps | 382.2 ps SS | 382.5 ps SS | RS1 | met |
-| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps | 188 / 178 / 19 ps | RS1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps | 189 / 178 / 19 ps | RS1 | met |
 | latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | RS1 | met |
 | throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | RS1 | met |
 | standard-cell power, all ports quiet, over full load | 15% | 3.44% | 3.45% | RS1 | met |
@@ -140,7 +140,8 @@ constraints, scan shift, the reset check, SLVT share, latency and idle power on
 the B0 netlists, hold-buffer area, moved-instance counts, the frozen
 macros and power grid, and the B0 top's transitions, data pins against 75 ps
 and clock-network pins against 100 ps (`make slew-top-b0`, which stands in for
-the sign-off command's slew items at the B0 top). Their inputs are make variables, so that the same
+the sign-off command's slew items at the B0 top). Their inputs are make
+variables, so that the same
 checks run on the A0 layouts (run B1).
 
 `make handoff` collects the views of both steppings for chip integration in
