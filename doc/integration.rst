@@ -16,7 +16,7 @@ Sign-off
 Sign-off is the ``signoff`` command, and a level is signed off only by a
 SIGNOFF PASS. Release 1.0 is commit e121345: ``make signoff`` from a clean
 checkout of it (run RS2) rebuilt both steppings, byte for byte equal to a
-rebuild of RS1's commit and so to the layouts of the record runs. Both A0
+rebuild of RS1's commit, and ran the sign-off command on each. Both A0
 levels (records SO4 and ST4) and the B0 partition (record SB2) passed the
 release bars and are signed off. The B0 top (record TB3) had a whole run
 without the release bars and gave SIGNOFF OPEN: it is not signed off by the

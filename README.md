@@ -21,11 +21,12 @@ format are in `doc/interface.rst`, the review of the plan is
 ## Status
 
 Release 1.0 is commit e121345. `make signoff` from a clean checkout of it (run
-RS2, 2 h 42 min, status 0) rebuilt both steppings of both levels to GDS, byte
-for byte equal to a rebuild of RS1's commit and so to the layouts of the
-record runs, ran the sign-off command with the release bars on three
-configurations and a whole run on the B0 top, and passed every own check. The
-commits after e121345 change documents alone.
+RS2, 2 h 42 min, status 0) rebuilt both steppings of both levels to GDS, ran
+the sign-off command with the release bars on three configurations and a whole
+run on the B0 top, and passed every own check. Its final layouts are byte for
+byte equal to a rebuild of RS1's commit 2fd6700; RS1's own files, which had
+matched the record runs, were lost with a replaced machine and could not be
+compared. The commits after e121345 change documents alone.
 
 | Configuration | Record run | Release run RS2 | Verdict |
 |---|---|---|---|
@@ -96,9 +97,7 @@ What is open:
   `make slew-top-b0` stands in (figures above; runs SL1 and RS2). The item
   keeps `vdfe_top_b0` from SIGNOFF PASS and from the release bars: release 1.0
   signs off the other three configurations with the command and holds the B0
-  top's open item as a tool row, with the stand-in's evidence. `make signoff`
-  therefore gives the B0 top a whole run, which passes on SIGNOFF OPEN only
-  because every pending row is checked first to be a tool row.
+  top's open item as a tool row, with the stand-in's evidence.
 - Figures that involve the SRAM paths, SRAM power and IR drop rest on the
   kit's typical-only SRAM views and are estimates (see `doc/integration.rst`).
 
