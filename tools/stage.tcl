@@ -30,4 +30,8 @@ if {$::env(FLOW_STAGE) eq "timing_view"} {
   check_run -allow LPN-0006
 }
 
+# laypnr's hold repair pads ends that already meet the hold margin unless it is given -hold_missed_only, which
+# flow/common.tcl passes where a level sets hold_padding 0
+set ::hold_repair_unpadded {-hold_missed_only}
+
 source flow/$::env(FLOW_STAGE).tcl
