@@ -157,6 +157,40 @@ proc repair_limits {} {
   set_propagated_clock [all_clocks]
 }
 
+# hold repair
+# a level may free delay cells for hold repair alone, and with hold_padding 0 keep the repair from padding ends
+# that already meet the margin, by the options that the tool's hook gives for it (hold_repair_unpadded)
+proc repair_hold {} {
+  set options {}
+  if {[info exists ::hold_padding] && !$::hold_padding} {
+    lappend options {*}$::hold_repair_unpadded
+  }
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  # with partition_hold_uncertainty, the checks at the partitions' clock pins take that hold uncertainty during
+  # the repair in place of the constraints' own
+  set pins {}
+  if {[info exists ::partition_hold_uncertainty]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+        lappend pins [get_pins [$inst getName]/$::partition_clock_pin]
+      }
+    }
+  }
+  if {$pins ne ""} {
+    set_clock_uncertainty -hold $::partition_hold_uncertainty $pins
+  }
+  repair_timing -hold -hold_margin $::hold_margin {*}$options
+  if {$pins ne ""} {
+    unset_clock_uncertainty -hold $pins
+  }
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+}
+
 proc check_case_analysis_limits {} {
   unset_case_analysis [get_ports $::case_analysis_ports]
   set slew [sta::max_slew_violation_count]

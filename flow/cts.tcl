@@ -133,7 +133,8 @@ estimate_parasitics -placement
 
 # partition trunk
 # a spine of buffers runs up the central channel to a tap in the channel below each row, which drives that row's
-# two partition clock pins; the spine forks at its middle so that every tap is reached alike
+# two partition clock pins, or one tap for each of them; the spine forks at its middle so that every tap is
+# reached alike
 proc place_clock_buffer {name master x y input} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -161,18 +162,52 @@ if {$partitions ne ""} {
   set root [[$block findBTerm dsp_clk] getNet]
   set tree_loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
   set trunk [place_clock_buffer clkbuf_trunk_root $trunk_buffer $spine_x [expr {$core_bottom + 1}] $root]
-  set middle [place_clock_buffer clkbuf_trunk_middle $trunk_buffer $spine_x \
-    [expr {([lindex $tap_ys 1] + [lindex $tap_ys 2]) / 2}] $trunk]
-  set south [place_clock_buffer clkbuf_trunk_south $trunk_buffer $spine_x \
-    [expr {([lindex $tap_ys 0] + [lindex $tap_ys 1]) / 2}] $middle]
-  set north [place_clock_buffer clkbuf_trunk_north $trunk_buffer $spine_x \
-    [expr {([lindex $tap_ys 2] + [lindex $tap_ys 3]) / 2}] $middle]
+  # with trunk_wire_limit, repeaters at even steps up the spine from the root to the fork, so that no stretch is
+  # longer than that
+  set middle_y [expr {([lindex $tap_ys 1] + [lindex $tap_ys 2]) / 2}]
+  set rise [expr {$middle_y - $core_bottom - 1}]
+  set steps [expr {[info exists trunk_wire_limit] ? int(ceil($rise / $trunk_wire_limit)) : 1}]
+  set feed $trunk
+  for {set step 1} {$step < $steps} {incr step} {
+    set feed [place_clock_buffer clkbuf_trunk_spine$step $trunk_buffer $spine_x \
+      [expr {$core_bottom + 1 + $rise * $step / $steps}] $feed]
+  }
+  # with trunk_split, each fork has one buffer for each of its branches, side by side across the spine: the middle
+  # one for the south and the north half, and each row's tap one for each partition pin of the row
+  set split [expr {[info exists trunk_split] && $trunk_split}]
+  set south_y [expr {([lindex $tap_ys 0] + [lindex $tap_ys 1]) / 2}]
+  set north_y [expr {([lindex $tap_ys 2] + [lindex $tap_ys 3]) / 2}]
+  if {$split} {
+    set middle_south [place_clock_buffer clkbuf_trunk_middle_south $trunk_buffer \
+      [expr {$spine_x - $trunk_split_offset}] $middle_y $feed]
+    set middle_north [place_clock_buffer clkbuf_trunk_middle_north $trunk_buffer \
+      [expr {$spine_x + $trunk_split_offset}] $middle_y $feed]
+  } else {
+    set middle_south [place_clock_buffer clkbuf_trunk_middle $trunk_buffer $spine_x $middle_y $feed]
+    set middle_north $middle_south
+  }
+  set south [place_clock_buffer clkbuf_trunk_south $trunk_buffer $spine_x $south_y $middle_south]
+  set north [place_clock_buffer clkbuf_trunk_north $trunk_buffer $spine_x $north_y $middle_north]
   set row [llength $tap_ys]
   foreach y [lsort -integer [dict keys $rows]] tap_y $tap_ys feed [list $south $south $north $north] {
     incr row -1
-    set tap [place_clock_buffer clkbuf_trunk_row$row $trunk_buffer $spine_x $tap_y $feed]
-    foreach pin [dict get $rows $y] {
-      $pin connect $tap
+    if {$split} {
+      foreach pin [dict get $rows $y] {
+        lassign [centre [$pin getBBox]] pin_x pin_y
+        if {$pin_x < $spine_x * $dbu} {
+          set tap [place_clock_buffer clkbuf_trunk_row${row}_west $trunk_buffer \
+            [expr {$spine_x - $trunk_split_offset}] $tap_y $feed]
+        } else {
+          set tap [place_clock_buffer clkbuf_trunk_row${row}_east $trunk_buffer \
+            [expr {$spine_x + $trunk_split_offset}] $tap_y $feed]
+        }
+        $pin connect $tap
+      }
+    } else {
+      set tap [place_clock_buffer clkbuf_trunk_row$row $trunk_buffer $spine_x $tap_y $feed]
+      foreach pin [dict get $rows $y] {
+        $pin connect $tap
+      }
     }
   }
 
@@ -212,7 +247,7 @@ detailed_placement
 estimate_parasitics -placement
 allow_timing_repair_cells
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 connect_supplies

@@ -18,7 +18,7 @@ global_route -start_incremental
 repair_limits
 allow_timing_repair_cells
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion
 check_placement

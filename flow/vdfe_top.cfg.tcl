@@ -117,6 +117,12 @@ set clock_max_skew 25
 set clock_buffer_distance 80
 set partition_clock_pin dsp_clk
 set trunk_buffer BUFx24_ASAP7_75t_L
+# the spine's root at the core's south edge drove the 138 um up to the fork as one wire, whose far end reached
+# 86 ps at SS, and the fork and each row's tap drove two branches of 82 and 76 um from one buffer; a repeater
+# halfway up and a buffer for each branch keep every stretch to one wire of 82 um or less on a buffer of its own
+set trunk_wire_limit 75
+set trunk_split 1
+set trunk_split_offset 2
 set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_delay_step 20
 set trunk_delay_limit 12
@@ -133,6 +139,18 @@ set clock_latest 595
 # and the few picoseconds by which flat timing can read hold worse
 set slew_margin 25
 set hold_margin 12
+# hold repair pads by default the ends that already meet the margin: after the tree that added about 50 cells,
+# but on the global routes it took ends at 13 to 25 ps to 32 to 40 ps with 1,825 cells, where 115 meet the margin.
+# Its chains of BUFx2 and BUFx4 also paid 0.073 um2 for each 10 ps or so, where the kit's delay cells give 13 to
+# 37 ps for 0.058 to 0.102 um2; the dont-use list bars them with the platform's other weak cells, but every hold
+# cell drives one short net, so hold repair alone may use them
+set hold_padding 0
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# the router's extraction and timing reach the partitions' clock pins about 15 ps sooner at FF than sign-off does
+# (146.5 against 161.0 ps at u_port6/dsp_clk, on the trunk with a repeater and a buffer for each branch) and the
+# data about 5 ps sooner, so a hold check at a partition input reads about 10 ps better in the flow; hold repair
+# gives those checks the constraints' 5 ps of hold uncertainty plus these 10
+set partition_hold_uncertainty 15
 set case_analysis_ports {scan_en scan_mode}
 
 # routing
