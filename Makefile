@@ -257,26 +257,23 @@ gds-top-b0: $(TOP_B0)/final.gds
 prove-port: $(PORT)/proof.pass
 ci: model bench mutants coverage gpl-port prove-port early-port early-top check-floorplan check-pending
 
-# every row of the pending lists must be a tool row, since a whole run without the release bars ends OPEN on
-# any row; make signoff checks this before its first run
+# every row of the pending lists must be a tool row, so that no open design item stands as the sign-off command's
+# fault; make signoff checks this before its first run
 PENDING_LISTS ?= signoff/pending tb/pending
 
 check-pending:
 	$(PYTHON) scripts/check_pending.py $(PENDING_LISTS)
 
-# both steppings of every level to GDS, the sign-off command's release bars on each but the B0 top, then the
-# project's own checks; outside CI.
-# The B0 top's slew items are a tool row (signoff/pending), which the release bars do not admit, so it has a whole
-# run: OPEN on tool rows alone (check-pending) or PASS passes, FAIL or ERROR fails through the command's status.
+# both steppings of every level to GDS, the sign-off command's release bars on each, then the project's own checks;
+# outside CI
 signoff: check-pending gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0 \
   check-power-sources
 	status=0; \
-	  for config in vdfe_port vdfe_top vdfe_port_b0; do \
+	  for config in vdfe_port vdfe_top vdfe_port_b0 vdfe_top_b0; do \
 	    signoff run signoff/$$config.toml --release -j $(THREADS) || status=1; \
 	  done; \
-	  signoff run signoff/vdfe_top_b0.toml -j $(THREADS) || status=1; \
 	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share latency \
-	    idle-power check-handoff b0-checks prove-port-b0 prove-top-b0 || status=1; \
+	    idle-power hold-buffers-top-a0 check-handoff b0-checks prove-port-b0 prove-top-b0 || status=1; \
 	  test $$status -eq 0
 
 .PHONY: all synth-port gpl-port place-port route-port gds-port views-port prove-port synth-top place-top route-top \

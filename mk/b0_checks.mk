@@ -62,6 +62,10 @@ hold-buffers-port: $(B0_PORT_LAYOUT)/final.def build/vdfe_port/final.def
 hold-buffers-top: $(B0_TOP_LAYOUT)/final.def build/vdfe_top/final.def
 	python3 scripts/hold_buffers.py $< --start $(TOP)/final.def $(TOP_LEF_ARGUMENTS)
 
+# the A0 top's own hold cells, held under 4% of its cell area
+hold-buffers-top-a0: build/vdfe_top/final.def
+	python3 scripts/hold_buffers.py $< --limit 4 $(TOP_LEF_ARGUMENTS)
+
 # the bound on moved instances is the partition's; the top's counts are reported only
 eco-counts: $(B0_PORT_LAYOUT)/final.def $(B0_TOP_LAYOUT)/final.def build/vdfe_port/final.def \
   build/vdfe_top/final.def
@@ -100,38 +104,11 @@ idle-power-b0:
 latency-b0:
 	$(MAKE) latency $(B0_IDLE_INPUTS)
 
-# transitions of the B0 top at each corner and mode, on the netlist and parasitics of its sign-off run: data pins
-# under the B0 limit, and clock-network pins, which the frozen tree keeps as A0 left them, under the A0 limit. The
-# sign-off command's timer holds the clock trunk to the data-path limit too, so this check stands in for its slew
-# items at the B0 top (signoff/pending).
-B0_SLEW ?= build/slew_b0
-B0_SLEW_RUN ?= build/signoff/vdfe_top_b0
-B0_SLEW_PARTITION ?= $(PORT_B0)
-B0_SLEW_DATA_LIMIT := 75
-B0_SLEW_CLOCK_LIMIT := 100
-
-# one scene: mode, sign-off corner, view corner
-slew_scene = mkdir -p $(B0_SLEW)/$(1).$(2) && \
-  SLEW_LIBERTY='$(call kit_liberty,$(2)) $(B0_SLEW_PARTITION)/vdfe_port_$(3).lib' \
-  SLEW_NETLIST=$(B0_SLEW_RUN)/layout/final.v SLEW_DESIGN=vdfe_top SLEW_SPEF=$(B0_SLEW_RUN)/parasitics/$(2).spef \
-  SLEW_SDC=$(B0)/constraints/vdfe_top.$(1).sdc SLEW_DATA_LIMIT=$(B0_SLEW_DATA_LIMIT) \
-  SLEW_CLOCK_LIMIT=$(B0_SLEW_CLOCK_LIMIT) SLEW_REPORTS=$(B0_SLEW)/$(1).$(2) \
-  $(call slew_time,$(B0_SLEW)/$(1).$(2)/slew.log) \
-  || { tail -3 $(B0_SLEW)/$(1).$(2)/slew.log; status=1; }; \
-  grep -H pins $(B0_SLEW)/$(1).$(2)/figures.txt;
-
-slew-top-b0: $(B0_SDC_FILES)
-	rm -rf $(B0_SLEW)
-	@status=0; \
-	  $(foreach mode,func shift,$(foreach corner,SS/ss TT/tt FF/ff,\
-	    $(call slew_scene,$(mode),$(firstword $(subst /, ,$(corner))),$(lastword $(subst /, ,$(corner)))))) \
-	  test $$status -eq 0
-
 # every own check of B0, each also after a failure of another
 b0-checks:
 	$(MAKE) -k flat-b0 scan-shift-port-b0 scan-shift-top-b0 xcheck-port-b0 xcheck-top-b0 slvt-share-b0 \
-	  hold-buffers-port hold-buffers-top eco-counts check-frozen latency-b0 idle-power-b0 slew-top-b0
+	  hold-buffers-port hold-buffers-top eco-counts check-frozen latency-b0 idle-power-b0
 
 .PHONY: flat-b0 flat-b0-ss flat-b0-ff scan-shift-port-b0 scan-shift-top-b0 xcheck-port-b0 xcheck-top-b0 \
-  slvt-share-b0 hold-buffers-port hold-buffers-top eco-counts check-frozen latency idle-power-b0 latency-b0 slew-top-b0 \
-  b0-checks
+  slvt-share-b0 hold-buffers-port hold-buffers-top hold-buffers-top-a0 eco-counts check-frozen latency idle-power-b0 \
+  latency-b0 b0-checks
