@@ -2,6 +2,3 @@
 # laypnr times the linked hierarchy with every copy's parasitics in well under a minute, where the timer alone
 # takes several; the script keeps to plain timing commands, so either can run it
 flat_time = laypnr -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(1) 2>&1
-
-# transitions of one level at one corner and mode, data and clock-network pins each against their own limit
-slew_time = laypnr -threads $(THREADS) -no_splash -exit scripts/slew_limits.tcl > $(1) 2>&1
