@@ -41,35 +41,35 @@ vdfe_top,bench_latency_cycles,12
 vdfe_top,bench_quiet_end_ns,32642
 vdfe_top,bench_quiet_start_ns,32197
 vdfe_top,bench_symbols_per_kcycle,1000
-vdfe_top,cell_area_um2,3418.22
+vdfe_top,cell_area_um2,3144.32
 vdfe_top,core_area_um2,113350
 vdfe_top,die_area_um2,114810
 vdfe_top,excepted_endpoints,398
 vdfe_top,exceptions,16
-vdfe_top,hold_slack_ns,0.009634
+vdfe_top,hold_slack_ns,0.005544
 vdfe_top,max_delays_ns,1.111
 vdfe_top,period_ns,1.111
-vdfe_top,power_mw,153.8
-vdfe_top,setup_slack_ns,0.098361
+vdfe_top,power_mw,152.485
+vdfe_top,setup_slack_ns,0.104498
 vdfe_top,synth_cells,11653
 vdfe_top,timed_endpoints,15527
-vdfe_top,wire_length_um,390193
+vdfe_top,wire_length_um,387576
 vdfe_top_b0,bench_full_end_ns,30660
 vdfe_top_b0,bench_full_start_ns,30215
 vdfe_top_b0,bench_latency_cycles,12
 vdfe_top_b0,bench_quiet_end_ns,32642
 vdfe_top_b0,bench_quiet_start_ns,32197
 vdfe_top_b0,bench_symbols_per_kcycle,1000
-vdfe_top_b0,cell_area_um2,3308.3
+vdfe_top_b0,cell_area_um2,3257.92
 vdfe_top_b0,core_area_um2,113350
 vdfe_top_b0,die_area_um2,114810
 vdfe_top_b0,excepted_endpoints,398
 vdfe_top_b0,exceptions,16
-vdfe_top_b0,hold_slack_ns,0.004637
+vdfe_top_b0,hold_slack_ns,0.007313
 vdfe_top_b0,max_delays_ns,1.111
 vdfe_top_b0,period_ns,1.111
-vdfe_top_b0,power_mw,153.456
-vdfe_top_b0,setup_slack_ns,0.098439
+vdfe_top_b0,power_mw,153.579
+vdfe_top_b0,setup_slack_ns,0.104492
 vdfe_top_b0,synth_cells,11653
 vdfe_top_b0,timed_endpoints,15527
-vdfe_top_b0,wire_length_um,390070
+vdfe_top_b0,wire_length_um,388554
