@@ -14,16 +14,17 @@ Sign-off
 --------
 
 Sign-off is the ``signoff`` command, and a level is signed off only by a
-SIGNOFF PASS. Release 1.0 is commit e121345: ``make signoff`` from a clean
-checkout of it (run RS2) rebuilt both steppings, byte for byte equal to a
-rebuild of RS1's commit, and ran the sign-off command on each. Both A0
-levels (records SO4 and ST4) and the B0 partition (record SB2) passed the
-release bars and are signed off. The B0 top (record TB3) had a whole run
-without the release bars and gave SIGNOFF OPEN: it is not signed off by the
-command, and its one open item is its slew items, a tool row explained under
-Steppings below, for which an own check stands in.
-DRC and LVS are judged by the sign-off command on the windows of the die that
-it draws in each run, and passed in every whole run of every level.
+SIGNOFF PASS. Release 1.1 is commit f1ee039: ``make signoff`` from a clean
+checkout of it (run RS3) rebuilt both steppings and ran the sign-off command
+with the release bars on all four configurations, and every one passed: the
+A0 partition (record SO4) and the B0 partition (record SB2), whose layouts are
+byte for byte release 1.0's, and the A0 and B0 tops (records ST5 and TB4),
+whose clock trunk and hold cells were rebuilt at their causes
+(``runs/top-recovery.rst``). Release 1.0 is commit e121345 (run RS2) and stays
+buildable from that commit; it signed off three configurations and left the B0
+top SIGNOFF OPEN on a tool row that release 1.1 no longer needs. DRC and LVS
+are judged by the sign-off command on the windows of the die that it draws in
+each run, and passed in every whole run of every level.
 
 .. list-table::
    :header-rows: 1
@@ -35,20 +36,20 @@ it draws in each run, and passed in every whole run of every level.
      - B0 partition
      - B0 top
    * - verdict
-     - PASS, release bars (RS2)
-     - PASS, release bars (RS2)
-     - PASS, release bars (RS2)
-     - OPEN, whole run (RS2), one tool row open, see below
+     - PASS, release bars (RS3)
+     - PASS, release bars (RS3)
+     - PASS, release bars (RS3)
+     - PASS, release bars (RS3)
    * - setup slack, SS, 5% OCV
      - +39.8 ps (SO4)
-     - +98.4 ps (ST4)
+     - +104.5 ps (ST5)
      - +39.8 ps (SB2)
-     - +98.4 ps (TB3)
+     - +104.5 ps (TB4)
    * - hold slack, FF
      - +11.5 ps (SO4)
-     - +9.6 ps (ST4)
+     - +5.5 ps (ST5)
      - +8.2 ps (SB2)
-     - +4.6 ps (TB3)
+     - +7.3 ps (TB4)
    * - hold uncertainty, transition limit
      - 5 ps, 100 ps
      - 5 ps, 100 ps
@@ -56,22 +57,22 @@ it draws in each run, and passed in every whole run of every level.
      - 10 ps, 75 ps on data paths, 100 ps on the clock tree
    * - static IR drop (limit 0.4% / 1.6%)
      - 0.24% (SO4)
-     - 1.39% (ST4)
+     - 1.39% (ST5)
      - 0.26% (SB2)
-     - 1.40% (TB3)
+     - 1.40% (TB4)
    * - power, full load, TT
      - 17.7 mW (SO4)
-     - 153.8 mW (ST4)
+     - 152.5 mW (ST5)
      - 17.8 mW (SB2)
-     - 153.5 mW (TB3)
+     - 153.6 mW (TB4)
 
 Flat timing across both levels, an own check, passes at SS and FF in both
-steppings: setup +37.6 ps and hold +9.8 ps in A0 (F1, RS2), and setup +37.6 ps and
-hold +4.8 ps with 10 ps of hold uncertainty in B0 (BC1, RS2), with the clock
-skew, insertion delay and the T, I and window budgets of the specification.
-On the routed netlists of both levels the testbench's workload measures a
-latency of 12 cycles and a standard-cell power with all ports quiet of 3.44%
-of full load in A0 (SC1, RS2) and 3.45% in B0 (BL1, RS2), against 13 cycles and 15%.
+steppings: setup +37.6 ps and hold +6.3 ps in A0, and setup +37.6 ps and hold
++4.8 ps with 10 ps of hold uncertainty in B0 (RS3), with the clock skew,
+insertion delay and the T, I and window budgets of the specification. On the
+routed netlists of both levels the testbench's workload measures a latency of
+12 cycles and a standard-cell power with all ports quiet of 3.48% of full load
+in A0 and 3.46% in B0 (RS3), against 13 cycles and 15%.
 
 Steppings
 ---------
@@ -79,21 +80,23 @@ Steppings
 B0 keeps A0's RTL, floorplan, pins, macros, power grid and clock tree. Its
 LEF is A0's, and only the netlists, parasitics, timing views and GDS differ.
 The partition gains 515 hold and slew buffers and has 96 cells resized, with
-no existing cell moved (run E1). At the top, 4,184 of A0's 4,189 hold buffers
-take the kit's delay cell ``HB1xp67`` and the slew repair adds one buffer and
-resizes one cell, so 4,185 cells are resized and none moves (run E2). Each B0
+no existing cell moved (run E1). At the top, the ECO adds 1,381 hold and slew
+buffers and resizes 237 cells, and no existing cell moves (run E3). Each B0
 netlist is proved equal to the A0 netlist of its level, scan paths included
-(runs EQ1 and E2).
+(runs EQ1 and E3).
 
-Hold cells of the B0 top. A0's flow keeps the platform's dont-use list, which
-leaves every cell of fractional drive strength (the names with ``xp``, such as
-``HB1xp67``) out of synthesis and repair, to ease routing congestion. The B0
-ECO changes the top's A0 hold buffers to ``HB1xp67`` wherever every end through
-one keeps 8 ps of hold, because each drives one short net, and the smaller cell
-(0.058 um2 against 0.073 for ``BUFx2`` and 0.102 for ``BUFx4``) takes the top's
-hold cells from 10.37% of its cell area to 7.39%, under the 8% that B0 allows.
-DRC and LVS passed with it in every sign-off run of the B0 top (TB1, TBR1,
-TB2, TB3, RS1 and RS2).
+Hold cells of the top. The flow keeps the platform's dont-use list, which
+leaves every cell of fractional drive strength (the names with ``xp``) out of
+synthesis and repair, to ease routing congestion. The top's hold repair alone
+may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, because each hold
+cell drives one short net: they give 13 to 37 ps for 0.058 to 0.102 um2, where
+a ``BUFx2`` gives 10 to 14 ps for 0.073. With them, and with the repair no
+longer padding ends that already meet its margin, the A0 top has 1,355 hold
+cells, 3.35% of its cell area (4,189 and 10.37% in release 1.0), and the B0
+top 2,736, 6.62%, under the 8% that B0 allows (7.39% in release 1.0, when the
+ECO changed A0's hold buffers to ``HB1xp67``; it no longer does). DRC and LVS
+passed with these cells in every sign-off run of both tops (ST5, TB4, RS3).
+The partition's hold cells are as in release 1.0.
 
 Transition limits. Data nets are held to 75 ps in B0 at both levels, and the
 clock trees, frozen with A0's layout, to A0's 100 ps in both steppings. The
@@ -101,37 +104,15 @@ partition's B0 constraints hold every pin to 75 ps, which its clock tree meets
 as well. The B0 top's constraints, the hand-off files among them, state the two
 limits as ``set_max_transition 100`` on the design and
 ``set_max_transition -data_path 75`` on every clock. The sign-off command's
-timer counts every pin of a propagated clock as a data-path pin, so its
-electrical check holds the trunk pin ``clkbuf_trunk_middle/A`` to 75 ps as well
-and reads 85.9 ps at SS (83.1 at TT, 82.5 at FF), as in A0. That item stands
-in ``signoff/pending`` as a tool row, so ``vdfe_top_b0`` is SIGNOFF OPEN and
-does not pass the release bars. The project's own check ``make slew-top-b0``
-stands in for it: on the netlist and parasitics of the B0 top's sign-off run,
-every data pin is under 75 ps and every clock-network pin under 100 ps, at
-SS, TT and FF in both modes (runs SL1 and RS2):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Corner
-     - Data pins, worst (limit 75 ps)
-     - Clock-network pins, worst (limit 100 ps)
-   * - SS
-     - 70.0 ps
-     - 85.9 ps
-   * - TT
-     - 62.0 ps
-     - 83.1 ps
-   * - FF
-     - 58.6 ps
-     - 82.5 ps
-
-For chip integration: the hand-off constraints hold data paths to 75 ps on
-every clock. A timer that applies ``-data_path`` limits to the pins of the
-clock network, as the sign-off command's does here, will flag the frozen trunk
-at ``clkbuf_trunk_middle/A``, 85.9 ps at SS. The project holds that pin to
-A0's 100 ps, with the stand-in check's figures above as its evidence.
+timer counts every pin of a propagated clock as a data-path pin, so it holds
+the top's clock network to 75 ps too, and since release 1.1 the network meets
+that: the partition trunk, rebuilt with a repeater halfway up its spine and a
+buffer for each branch of its fork and of each row, reaches 47.1 ps at SS,
+43.8 at TT and 42.7 at FF at its worst pin, ``u_port7/dsp_clk``, and the
+register tree 58.3 ps at SS (T4, the layout of ST5 and TB4). Release 1.0's
+trunk reached 85.9 ps at ``clkbuf_trunk_middle/A``. A timer that applies
+``-data_path`` limits to clock pins, as the sign-off command's does, therefore
+finds nothing over 75 ps in either stepping.
 
 Obligations of the chip
 -----------------------
@@ -140,12 +121,12 @@ The block's sign-off figures hold only if the chip provides the following.
 
 - Supply feed. The chip's M8 straps must cross the block at a pitch of at most
   20 um, with a via to every M7 strap of each supply at every crossing. The
-  top's IR drop of 1.39% (ST4) was computed with exactly those feed points, 540
+  top's IR drop of 1.39% (ST5) was computed with exactly those feed points, 540
   for ``VDD`` and 510 for ``VSS``.
 - Clock arrival. The port budgets count from the mean clock arrival at the
   block's port registers, not from the clock pin. At the top that arrival is
-  415.5 ps after ``dsp_clk`` late at SS and 220.6 ps early at FF, and 164.9 and
-  86.6 ps after ``mgmt_clk`` (run HO1). The registers that drive ``sym*`` and
+  415.7 ps after ``dsp_clk`` late at SS and 221.0 ps early at FF, and 163.2 and
+  85.8 ps after ``mgmt_clk`` (run RS3). The registers that drive ``sym*`` and
   ``lpi_req*`` and take ``dec*`` and ``lpi_quiet*`` must be clocked to meet those
   arrivals, and the hand-off constraints state them as numbers.
 - Partition views. The top is timed with each partition as its own timing view
@@ -219,15 +200,16 @@ reference pin on those paths.
      - 95.724
    * - ``vdfe_top``
      - ``dsp_clk``
-     - 415.531
-     - 220.565
+     - 415.746
+     - 221.044
    * - ``vdfe_top``
      - ``mgmt_clk``
-     - 164.867
-     - 86.562
+     - 163.235
+     - 85.804
 
 The files therefore give setup at SS and hold at FF exactly as sign-off, and
-``make check-handoff`` holds them to sign-off's slack within 2 ps (run HO1).
+``make check-handoff`` holds them to sign-off's slack within 2 ps (runs HO1
+and RS3).
 They are not exact at other corners. Timed at SS for hold or at FF for setup,
 input paths read pessimistic and output paths optimistic by the difference in
 clock latency between SS and FF, up to 162 ps at the top, so hold at SS and

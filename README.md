@@ -20,66 +20,75 @@ format are in `doc/interface.rst`, the review of the plan is
 
 ## Status
 
-Release 1.0 is commit e121345. `make signoff` from a clean checkout of it (run
-RS2, 2 h 42 min, status 0) rebuilt both steppings of both levels to GDS, ran
-the sign-off command with the release bars on three configurations and a whole
-run on the B0 top, and passed every own check. Its final layouts are byte for
-byte equal to a rebuild of RS1's commit 2fd6700; RS1's own files, which had
-matched the record runs, were lost with a replaced machine and could not be
-compared. The commits after e121345 change documents alone.
+Release 1.1 is commit f1ee039. `make signoff` from a clean checkout of it (run
+RS3) rebuilt both steppings of both levels to GDS, ran the sign-off command
+with the release bars on all four configurations, one after another, and
+passed every own check. All four are SIGNOFF PASS and signed off. The
+partition's final layouts of both steppings are byte for byte those of release
+1.0. The commits after f1ee039 change documents alone.
 
-| Configuration | Record run | Release run RS2 | Verdict |
+| Configuration | Record run | Release run RS3 | Verdict |
 |---|---|---|---|
 | `vdfe_port` (A0) | SO4 PASS | SIGNOFF PASS, release bars | signed off |
-| `vdfe_top` (A0) | ST4 PASS | SIGNOFF PASS, release bars | signed off |
+| `vdfe_top` (A0) | ST5 PASS | SIGNOFF PASS, release bars | signed off |
 | `vdfe_port_b0` | SB2 PASS | SIGNOFF PASS, release bars | signed off |
-| `vdfe_top_b0` | TB3 OPEN | SIGNOFF OPEN, whole run | not signed off by the command; one open item, the tool row below |
+| `vdfe_top_b0` | TB4 PASS | SIGNOFF PASS, release bars | signed off |
 
-The B0 top's one open item, the slew items of its electrical check, stands in
-`signoff/pending` as a tool row. The own check `make slew-top-b0` stands in
-for it on the netlist and parasitics of RS2's run of the B0 top:
+What changed from release 1.0 (commit e121345, run RS2), each found from the
+paths (`runs/top-recovery.rst`):
 
-| Corner | Data pins, worst (limit 75 ps) | Clock-network pins, worst (limit 100 ps) |
-|---|---|---|
-| SS | 70.0 ps | 85.9 ps |
-| TT | 62.0 ps | 83.1 ps |
-| FF | 58.6 ps | 82.5 ps |
+- The partition trunk has a repeater halfway up its spine and a buffer for each
+  branch of its fork and of each row. Its worst clock pin falls from 85.9 ps
+  at `clkbuf_trunk_middle/A` to 47.1 ps at `u_port7/dsp_clk` at SS (43.8 TT,
+  42.7 FF), so the B0 top's slew items, which the sign-off command holds to the
+  75 ps data-path limit on clock pins too, pass in the command. Their tool row
+  and its stand-in check `make slew-top-b0` are gone.
+- The top's hold repair no longer pads ends that already meet its margin, may
+  use the kit's delay cells `HB1xp67` to `HB4xp67`, and gives the partitions'
+  clock pins the hold uncertainty that sign-off's later reading of the trunk
+  costs there. The A0 top's hold cells fall from 4,189 (10.37% of its cell
+  area) to 1,355 (3.35%), and its cell area from 3,418.2 to 3,144.3 um2; the
+  B0 top's from 7.39% to 6.62%, and its ECO no longer changes hold cells to
+  `HB1xp67`.
+- `make signoff` gives all four configurations the release bars, and its own
+  checks include `make hold-buffers-top-a0`, which holds the A0 top's hold
+  cells under 4%.
 
-The figures are the same in both modes (76,092 data pins in func, 76,000 in
-shift, 3,855 clock-network pins in each); the worst data pin is
-`load_slew12540/A` and the worst clock pin `clkbuf_trunk_middle/A`.
+Release 1.0 is commit e121345 and stays buildable from that commit; its record
+is `runs/release-rs2.rst`. It signed off three configurations and left the B0
+top SIGNOFF OPEN on the tool row that 1.1 removes.
 
-B0 is an ECO on the A0 databases (runs E1 for the partition and E2 for the
-top). The figures below are those of RS2's sign-off runs and own checks where
-RS2 gives them, and every figure names its run in `runs/`, whose records give
+B0 is an ECO on the A0 databases (runs E1 for the partition and E3 for the
+top). The figures below are those of RS3's sign-off runs and own checks where
+RS3 gives them, and every figure names its run in `runs/`, whose records give
 the commands.
 
 | Target | Limit | A0 | B0 | Runs | State |
 |---|---|---|---|---|---|
-| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | +39.8 ps | RS2 | met |
-| hold, partition, FF | 0 ps, 5 ps (B0 10 ps) uncertainty | +11.5 ps | +8.2 ps | RS2 | met |
-| setup / hold, top | 0 ps | +98.4 / +9.6 ps | +98.4 / +4.6 ps | RS2 | met |
-| flat setup / hold across both levels | 0 ps | +37.6 / +9.8 ps | +37.6 / +4.8 ps | RS2 | met |
-| clock skew over both levels | 100 ps | 29.1 ps SS | 29.4 ps SS | RS2 | met |
-| insertion delay through the hierarchy | 595 ps | 382.2 ps SS | 382.5 ps SS | RS2 | met |
-| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 189 / 178 / 19 ps | 189 / 178 / 19 ps | RS2 | met |
-| latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | RS2 | met |
-| throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | RS2 | met |
-| standard-cell power, all ports quiet, over full load | 15% | 3.44% | 3.45% | RS2 | met |
-| SLVT share | 28% of cells | 1.70% | 1.67% | RS2 | met |
-| transition on data nets, partition / top | 100 ps in A0, 75 ps in B0 (every pin of the B0 partition) | 71.1 / 75.3 ps | 66.7 / 70.0 ps | B1, SB1, SL1, RS2 | met |
-| transition on the top's clock trunk | 100 ps in both steppings | 85.9 ps | 85.9 ps | RS2, SL1 | met by the own check; the B0 top's sign-off item open (tool) |
-| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | 0.26% / 1.40% | RS2 | met |
-| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | same | RS2 | met |
-| B0 moved instances per partition | 3% (873) | | 0 | RS2 | met |
-| B0 hold cells over cell area, partition / top | under 8% | 3.51% / 10.37% | 4.40% / 7.39% | B1, RS2 | met in B0 |
-| B0 netlists equal to A0 | proved | | 22,520 and 14,194 points | RS2 | met |
-| DRC and LVS | no error beyond a stock block's | passed | passed | RS2 (D1) | met |
-| coverage of lines and branches | 90% | 99.2% / 97.6% | same | RS2 | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | RS2 | met |
-| scan shift through every chain | 36 chains | all pass | all pass | RS2 | met |
-| no unknown control output after reset | none | none | none | RS2 | met |
-| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | within 0.03 ps | RS2 | met |
+| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | +39.8 ps | RS3 | met |
+| hold, partition, FF | 0 ps, 5 ps (B0 10 ps) uncertainty | +11.5 ps | +8.2 ps | RS3 | met |
+| setup / hold, top | 0 ps | +104.5 / +5.5 ps | +104.5 / +7.3 ps | RS3 | met |
+| flat setup / hold across both levels | 0 ps | +37.6 / +6.3 ps | +37.6 / +4.8 ps | RS3 | met |
+| clock skew over both levels | 100 ps | 19.8 ps SS | 19.8 ps SS | RS3 | met |
+| insertion delay through the hierarchy | 595 ps | 382.8 ps SS | 382.8 ps SS | RS3 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 199 / 176 / 10 ps | 199 / 176 / 10 ps | RS3 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | RS3 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | RS3 | met |
+| standard-cell power, all ports quiet, over full load | 15% | 3.48% | 3.46% | RS3 | met |
+| SLVT share | 28% of cells | 1.59% | 1.56% | RS3 | met |
+| transition on data nets, partition / top | 100 ps in A0, 75 ps in B0 (every pin of the B0 partition) | 71.1 / 70.1 ps | 66.7 / 70.1 ps | B1, SB1, RS3 | met |
+| transition on the top's clock network | 100 ps in both steppings; the B0 top's sign-off holds it to 75 ps | 58.3 ps, trunk 47.1 ps | the same | T4, RS3 | met |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | 0.26% / 1.40% | RS3 | met |
+| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | same | RS3 | met |
+| B0 moved instances per partition | 3% (873) | | 0 | RS3 | met |
+| hold cells over cell area, partition / top | under 8% in B0; the A0 top at most 4% | 3.51% / 3.35% | 4.40% / 6.62% | B1, RS3 | met |
+| B0 netlists equal to A0 | proved | | 22,520 and 14,194 points | RS3 | met |
+| DRC and LVS | no error beyond a stock block's | passed | passed | RS3 (D1) | met |
+| coverage of lines and branches | 90% | 99.2% / 97.6% | same | RS3 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | RS3 | met |
+| scan shift through every chain | 36 chains | all pass | all pass | RS3 | met |
+| no unknown control output after reset | none | none | none | RS3 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | within 0.04 ps | RS3 | met |
 
 DRC and LVS are judged by the sign-off command on the windows of the die that
 it draws in each run, and passed in every whole run; run D1 adds twelve further
@@ -87,28 +96,29 @@ seeded DRC draws of the partition, all passed.
 
 What is open:
 
-- The B0 top's slew items (`vdfe_top_b0:electrical:slew/*`, a tool row).
-  The locked limits keep 100 ps on every pin of the B0 top, and its
-  constraints add `set_max_transition -data_path 75` on every clock. The timer
-  that the sign-off command runs counts every pin of a propagated clock as a
-  data-path pin, so the electrical check holds the frozen clock trunk to 75 ps
-  too and reads 85.9 ps at `clkbuf_trunk_middle/A` at SS (83.1 TT, 82.5 FF),
-  as in A0; a `-clock_path` limit reaches no pin in that timer. The own check
-  `make slew-top-b0` stands in (figures above; runs SL1 and RS2). The item
-  keeps `vdfe_top_b0` from SIGNOFF PASS and from the release bars: release 1.0
-  signs off the other three configurations with the command and holds the B0
-  top's open item as a tool row, with the stand-in's evidence.
 - Figures that involve the SRAM paths, SRAM power and IR drop rest on the
   kit's typical-only SRAM views and are estimates (see `doc/integration.rst`).
+- The trunk's 45 ps aim is missed by 2.1 ps at one pin, `u_port7/dsp_clk`,
+  47.1 ps at SS (43.8 at TT, 42.7 at FF); every other trunk pin is at or under
+  44.3 ps. The register tree's own pins reach 58.3 ps at SS, as in release 1.0.
+  All are under the 75 ps that the B0 top's sign-off holds them to (T4).
 
 Known weaknesses: two mutants survive that change only power (the coefficient
 SRAM enable and a partition's configuration clock gate forced on), which the
 testbench cannot see through the pins. The sign-off rtl check proves all but
 101 of the partition's 17,127 compare points, the lane history registers,
-which rest on 64 random runs of 20,000 cycles (RS2). The top's sign-off times
-the partitions through their views, and flat timing is an own check. The B0 top's
-hold cells use the kit's `HB1xp67`, a cell that A0's repair leaves out with
-the platform's other fractional-drive cells (see `doc/integration.rst`).
+which rest on 64 random runs of 20,000 cycles (RS3). The top's sign-off times
+the partitions through their views, and flat timing is an own check. The
+top's hold cells are the kit's delay cells `HB1xp67` to `HB4xp67`, which the
+platform's dont-use list bars from all other repair (see
+`doc/integration.rst`). Sign-off reads the partition trunk about 10% slower
+than the flow's own extraction and timing (161.0 against 146.5 ps at
+`u_port6/dsp_clk`, late at FF, T3), and the flow allows for it with 15 ps of
+hold uncertainty at the partitions' clock pins during hold repair, a figure
+measured on this trunk that a changed trunk must measure again. The B0 ECO's
+hold repair at the top still pads ends that already meet its margin and builds
+from `BUFx2` and `BUFx4`: it adds 1,381 cells (E3), within the 8% bar; it is
+the release 1.0 ECO script, kept as it was.
 
 The requirements' cell counts are estimates, and the specification corrects
 them to the synthesized sizes (19,842 cells in the partition and 11,653 at the
@@ -133,7 +143,8 @@ self-checks, the testbench through sign-off's bench check, the mutant check,
 the coverage check, the partition flow through scan stitching with its stage checks, equivalence of
 that netlist with the RTL, sign-off's early checks of both levels, the
 floorplan check of both levels and the pending-row check (`make check-pending`,
-every row of `signoff/pending` a tool row, its reason beginning with `tool:`).
+every row of the pending lists a tool row, its reason beginning with `tool:`;
+release 1.1 has no pending row).
 
 `make` builds both steppings of both levels to GDS with their views; each
 stage keeps a checkpoint in `build/` and is redone only when the content of
@@ -142,29 +153,26 @@ is built. `make eco-port eco-top` builds B0 from the routed A0 databases. The
 project's own checks are `make flat` (flat timing across both levels),
 `make scan-shift-port scan-shift-top` (every scan chain),
 `make xcheck-port xcheck-top` (no unknown control output after reset),
-`make check-floorplan`, `make slvt-share`, `make latency` and
-`make idle-power`. `make signoff` first runs `make check-pending` and stops
-if a pending row is not a tool row. It then builds both steppings to GDS with
-their views, applies the sign-off command's release bars to `vdfe_port`,
-`vdfe_top` and `vdfe_port_b0` one after another, gives `vdfe_top_b0` a whole
-run without them (SIGNOFF OPEN on its tool row passes, FAIL or ERROR fails),
-and then runs every one of the project's own checks with `make check-handoff`
-and the B0 proofs `make prove-port-b0 prove-top-b0`; it fails if any of them
-does. From a clean checkout it took 2 h 42 min at `THREADS=12` (RS2).
+`make check-floorplan`, `make slvt-share`, `make latency`,
+`make idle-power` and `make hold-buffers-top-a0` (the A0 top's hold cells
+under 4% of its cell area). `make signoff` first runs `make check-pending` and
+stops if a pending row is not a tool row. It then builds both steppings to GDS
+with their views, applies the sign-off command's release bars to `vdfe_port`,
+`vdfe_top`, `vdfe_port_b0` and `vdfe_top_b0` one after another, and then runs
+every one of the project's own checks with `make check-handoff` and the B0
+proofs `make prove-port-b0 prove-top-b0`; it fails if any of them does.
+From a clean checkout it took 2 h 42 min at `THREADS=12` (RS3).
 
 The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
 constraints, scan shift, the reset check, SLVT share, latency and idle power on
 the B0 netlists, hold-buffer area, moved-instance counts, the frozen
-macros and power grid, and the B0 top's transitions, data pins against 75 ps
-and clock-network pins against 100 ps (`make slew-top-b0`, which stands in for
-the sign-off command's slew items at the B0 top). Their inputs are make
-variables, so that the same
+macros and power grid. Their inputs are make variables, so that the same
 checks run on the A0 layouts (run B1).
 
 `make handoff` collects the views of both steppings for chip integration in
 `build/handoff/` (see `doc/integration.rst`), and `make check-handoff` times
 each level's hand-off views alone and holds them to the sign-off slack within
-2 ps (run HO1).
+2 ps (runs HO1 and RS3).
 
 | Folder | Contents |
 |---|---|
@@ -174,7 +182,7 @@ each level's hand-off views alone and holds them to the sign-off slack within
 | `tests/` | generated vectors, scan-shift and reset-check benches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts and settings by level |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits |
 | `scripts/` | own checks, GDS merge and pictures |
 | `tools/` | everything that names a particular tool |
 | `doc/` | specification, interface, review, integration notes |
