@@ -80,8 +80,8 @@ Steppings
 B0 keeps A0's RTL, floorplan, pins, macros, power grid and clock tree. Its
 LEF is A0's, and only the netlists, parasitics, timing views and GDS differ.
 The partition gains 515 hold and slew buffers and has 96 cells resized, with
-no existing cell moved (run E1). At the top, the ECO adds 1,381 hold and slew
-buffers and resizes 237 cells, and no existing cell moves (run E3). Each B0
+no existing cell moved (run E1). At the top, the ECO adds 1,381 hold buffers
+and resizes 237 cells, and no existing cell moves (run E3). Each B0
 netlist is proved equal to the A0 netlist of its level, scan paths included
 (runs EQ1 and E3).
 

@@ -424,7 +424,7 @@ figures of the last recorded run of each configuration.
      - 3,418
      - `top-recovery.rst`_
    * - CT1 to CT5
-     - vdfe_top, 0b7a98b
+     - vdfe_top, e121345 (CT1, CT2); 0b7a98b less its partition hold uncertainty (CT3 to CT5)
      - clock tree and global routes: hold repair and trunk variants
      - +77.4 (CT5)
      - 0

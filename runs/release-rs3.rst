@@ -21,7 +21,9 @@ started at 19:59:15 and ended at 22:40:53 with status 0, and took 2 hours 41 min
 all: 6 minutes of layout, 1 hour 28 minutes of the four sign-off runs (15, 33,
 13 and 27 minutes) and 1 hour 7 minutes of own checks. A dry run of CI (``make -k
 THREADS=2 ci`` in another fresh clone of f1ee039, with an empty ``HOME``,
-35 minutes, status 0) ran beside it in its first 40 minutes.
+35 minutes, status 0) ran beside it in its first 40 minutes. After it,
+``.ci/run`` on commit 36fc3fa, which changes documents alone, in a fresh clone
+with an empty ``HOME``, passed 10 of 10 steps in 12 minutes 54 seconds.
 
 Layouts
 -------

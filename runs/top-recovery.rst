@@ -23,7 +23,7 @@ estimates were taken by running the A0 top's clock-tree stage script on RS2's
 thread count, which gave the same repair), and by a global route of RS2's
 ``8_cts`` database with the stage's estimates, before its repair.
 
-The hold cells end at three kinds of endpoint:
+The hold cells end at three kinds of endpoint, and a few at others:
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,11 @@ The hold cells end at three kinds of endpoint:
      - +12.3 / +43.9
      - -2.3 / +18.4
 
+The sign-off columns count the ends whose worst path starts at a symbol port
+or a partition output; the flow's column counts every D pin of
+``u_sym_retime`` (408) and of ``u_dec_retime`` (533). Without the cells, the
+estimate is taken over the ends that have cells.
+
 On the global routes, after the tree's repair and before that stage's own, the
 flow read the classes at +4.4 / +21.1 (symbol), +7.1 / +66.7 (decision) and
 +1.8 / +20.8 (scan): 37, 15 and 47 ends under the 12 ps hold margin.
@@ -72,10 +77,13 @@ data reaches the input buffer's output at 233.2 ps. The capture register is
 clocked at 259.2 ps on the late side (1.05 derate), through another gate's
 branch. The reference pin's clock path is not shared with the capture clock in
 the timer's sense, so there is no reconvergence credit (0.0), and 5 ps of
-uncertainty and 5.5 ps of library hold follow: required 269.6 ps. The path
-needs about 36 ps of delay, of which about 24 ps is the 5% derate on each side
-of some 240 ps of clock path and about 15 ps the capture register's lateness
-against the mean. Its eight hold cells give 76.4 ps, and the slack is +40.8.
+uncertainty and 5.5 ps of library hold follow: required 269.6 ps, 36.4 ps
+after the data. The capture clock's 38.6 ps over the reference is about 24 ps
+of the 5% derates on each side of some 240 ps of clock path and about 15 ps of
+the capture register's lateness against the mean; with the 10.5 ps of
+uncertainty and hold, less the 12.6 ps of the port's own path, that is the
+36.4 ps of delay the path needs. Its eight hold cells give 76.4 ps, and the
+slack is +40.8.
 The flow read the same path at -38.5 before the tree's repair, +15.0 after it
 with five cells, +15.2 on the global routes, and +36.7 after the global-route
 repair added two more: the estimates agree with sign-off within about 2 ps,
