@@ -1,5 +1,7 @@
 # dsp clock
-create_clock -name dsp_clk -period 1111 [get_ports dsp_clk]
+# every budget that scales with the clock is derived from this period, which the 1 GHz grade's copy changes alone
+set dsp_period 1111
+create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]
 set_clock_uncertainty -setup 33 [get_clocks dsp_clk]
 set_clock_uncertainty -hold 5 [get_clocks dsp_clk]
 
@@ -27,13 +29,14 @@ set outside [at_mean_arrival dsp_clk]
 
 # boundary budget
 # both sides of every partition port are registered, so the top's flip-flop, wires and repeaters get 70% of the
-# period. Inputs arrive 778 ps after the mean clock arrival, and outputs must reach their pins within 333 ps, an
-# output delay of 778 ps.
+# period, rounded to the picosecond. At 1.111 ns inputs arrive 778 ps after the mean clock arrival, and outputs
+# must reach their pins within 333 ps, an output delay of 778 ps; at 1.000 ns the budget is 700 ps.
+set boundary [expr {round(0.7 * $dsp_period)}]
 set port_inputs [get_ports {rst dp_clk_en lpi_idle hist_clear sym_* cfg_req_*}]
-set_input_delay {*}$outside -max 778 $port_inputs
+set_input_delay {*}$outside -max $boundary $port_inputs
 set_input_delay {*}$outside -min 0 $port_inputs
 set port_outputs [get_ports {dec_* dp_busy cfg_ack_*}]
-set_output_delay {*}$outside -max 778 $port_outputs
+set_output_delay {*}$outside -max $boundary $port_outputs
 set_output_delay {*}$outside -min 0 $port_outputs
 
 # scan chains

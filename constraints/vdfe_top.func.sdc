@@ -1,5 +1,7 @@
 # dsp clock
-create_clock -name dsp_clk -period 1111 [get_ports dsp_clk]
+# every budget that scales with the clock is derived from this period, which the 1 GHz grade's copy changes alone
+set dsp_period 1111
+create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]
 set_clock_uncertainty -setup 33 [get_clocks dsp_clk]
 set_clock_uncertainty -hold 5 [get_clocks dsp_clk]
 
@@ -71,15 +73,15 @@ set_false_path -to [get_ports scan_out*]
 # resets
 # both resets are asynchronous and reach only the reset synchronizers, which assert at once and release on their
 # own clock. The pins are bounded to one dsp_clk period and have no removal check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {dsp_rst_n mgmt_rst_n}]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports {dsp_rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {dsp_rst_n mgmt_rst_n}]
 
 # configuration crossing
 # dsp_clk and mgmt_clk are asynchronous. Every path between them ends on a synchronizer's first stage or on request
 # and response fields that the synchronized handshake holds stable, so each is bounded to one dsp_clk period and has
 # no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk]
 # the response side, bounded as above
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk]

@@ -59,9 +59,10 @@ for {set chain 0} {$chain < 36} {incr chain} {
 
 # clock crossing
 # the two shift clocks stay asynchronous, as in the functional mode. No chain crosses between them, and the
-# functional paths that do are bounded to one dsp_clk period with no hold check, as there.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk]
+# functional paths that do are bounded to one functional dsp_clk period with no hold check, as there.
+set dsp_period 1111
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk]
 # the response side, bounded as above
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk]

@@ -3,16 +3,16 @@ B0 stepping: 10 ps of hold uncertainty on every clock and mode, and a 75 ps tran
 diff -ru a/constraints/vdfe_port.func.sdc b/constraints/vdfe_port.func.sdc
 --- a/constraints/vdfe_port.func.sdc
 +++ b/constraints/vdfe_port.func.sdc
-@@ -1,7 +1,7 @@
- # dsp clock
- create_clock -name dsp_clk -period 1111 [get_ports dsp_clk]
+@@ -3,7 +3,7 @@
+ set dsp_period 1111
+ create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]
  set_clock_uncertainty -setup 33 [get_clocks dsp_clk]
 -set_clock_uncertainty -hold 5 [get_clocks dsp_clk]
 +set_clock_uncertainty -hold 10 [get_clocks dsp_clk]
  
  # on-chip variation
  set_timing_derate -early 0.95 -cell_delay
-@@ -12,7 +12,7 @@
+@@ -14,7 +14,7 @@
  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
  
@@ -45,9 +45,9 @@ diff -ru a/constraints/vdfe_port.shift.sdc b/constraints/vdfe_port.shift.sdc
 diff -ru a/constraints/vdfe_top.func.sdc b/constraints/vdfe_top.func.sdc
 --- a/constraints/vdfe_top.func.sdc
 +++ b/constraints/vdfe_top.func.sdc
-@@ -1,12 +1,12 @@
- # dsp clock
- create_clock -name dsp_clk -period 1111 [get_ports dsp_clk]
+@@ -3,12 +3,12 @@
+ set dsp_period 1111
+ create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]
  set_clock_uncertainty -setup 33 [get_clocks dsp_clk]
 -set_clock_uncertainty -hold 5 [get_clocks dsp_clk]
 +set_clock_uncertainty -hold 10 [get_clocks dsp_clk]
@@ -60,7 +60,7 @@ diff -ru a/constraints/vdfe_top.func.sdc b/constraints/vdfe_top.func.sdc
  
  # on-chip variation
  set_timing_derate -early 0.95 -cell_delay
-@@ -15,6 +15,8 @@
+@@ -17,6 +17,8 @@
  set_timing_derate -late 1.05 -net_delay
  
  set_max_transition 100 [current_design]

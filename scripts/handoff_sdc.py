@@ -7,6 +7,7 @@ import sys
 SOURCE = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
 REFERENCE = re.compile(r"^(\s*)set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) (\S.*)$")
+VARIABLE = re.compile(r"^\s*set (\w+) ")
 LEFTOVER = re.compile(r"at_mean_arrival|mean_clock_arrival|/opt/signoff|reference_pin|\{\*\}")
 
 # the timer counts a delay with a reference pin from that pin's late clock arrival on a -max path and its early
@@ -87,8 +88,19 @@ def latency_block(slow, fast, held):
     return lines
 
 
+# a delay is a number, or a variable that an earlier line of the file sets, such as a budget derived from the period
+def delay_term(delay, variables):
+    if delay.startswith("$"):
+        return delay if delay[1:] in variables else None
+    try:
+        float(delay)
+    except ValueError:
+        return None
+    return delay
+
+
 def convert(sdc, slow, fast, held, header):
-    references, used = {}, set()
+    references, used, variables = {}, set(), set()
     out, sourced = [header], False
     for number, line in enumerate(sdc.read_text().splitlines(), 1):
         if SOURCE.match(line):
@@ -109,14 +121,15 @@ def convert(sdc, slow, fast, held, header):
         match = DELAY.match(line)
         if match:
             indent, kind, variable, side, delay, rest = match.groups()
-            try:
-                float(delay)
-            except ValueError:
-                raise Fault(f"{sdc}:{number}: delay is not a number: {line.strip()}")
+            if delay_term(delay, variables) is None:
+                raise Fault(f"{sdc}:{number}: delay is neither a number nor a variable set above: {line.strip()}")
             time = f"[expr {{{delay} {SIGN[kind]} ${LATENCY[side]}(${variable})}}]"
             out.append(f"{indent}set_{kind}_delay -clock ${variable} -{side} {time} {rest}")
             continue
         code = "" if line.lstrip().startswith("#") else line
+        match = VARIABLE.match(code)
+        if match:
+            variables.add(match.group(1))
         if LEFTOVER.search(code):
             raise Fault(f"{sdc}:{number}: line not converted: {line.strip()}")
         out.append(line)
