@@ -50,9 +50,14 @@ if {$level eq "partition"} {
     }
     set cell_area [expr {$cell_area + [area_um2 $master]}]
   }
-  set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $core_utilization}]
-  set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width / 4) * 4 * $site_width}]
-  set core_height [expr {ceil($core_width * $core_aspect / $row_height / 2) * 2 * $row_height}]
+  # a level may take its core as given, as a speed grade does on A0's outline
+  if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+  } else {
+    set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $core_utilization}]
+    set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width / 4) * 4 * $site_width}]
+    set core_height [expr {ceil($core_width * $core_aspect / $row_height / 2) * 2 * $row_height}]
+  }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.3f x %.3f um" \
