@@ -10,6 +10,10 @@ foreach lef $::env(LEF_FILES) {
 # cells
 # DFFHQx4 has no scan twin, so every flop maps to DFFHQNx* and is swapped to SDFHx* after the floorplan
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# a level may bar more, such as a threshold voltage that it leaves to timing repair
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
 # registers
