@@ -84,7 +84,8 @@ $(PORT)/1_synth.v: $(PORT)/1_synth.hash
 
 # both steppings of both levels to GDS with their views
 .DEFAULT_GOAL := all
-all: gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0
+all: gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0 gds-port-1ghz \
+  views-port-1ghz gds-top-1ghz views-top-1ghz
 
 # layout stages
 define stages
@@ -223,6 +224,49 @@ $(eval $(call eco_stage,$(TOP_B0),vdfe_top,$(TOP_B0_SDC) $(PORT_B0_VIEWS),$(KIT_
 $(eval $(call views,$(TOP_B0),vdfe_top,$(TOP_B0_SDC) $(PORT_B0_VIEWS),$(PORT_B0)/vdfe_port_tt.lib,$(PORT_B0)/vdfe_port_ff.lib))
 $(eval $(call gds,$(TOP_B0),$(PORT_B0)/final.gds))
 
+# 1 GHz grade
+# synthesized at its own clock and laid out with its own settings, which take A0's as given and change what the
+# grade needs; the top places the grade's partition and reads its views
+$(PORT_1G)/%: DESIGN = vdfe_port
+$(PORT_1G)/%: RTL_FILES = $(PORT_RTL)
+$(PORT_1G)/%: SDC = $(PORT_1G_SDC)
+$(PORT_1G)/%: SETTINGS = flow/vdfe_port_1ghz.cfg.tcl
+$(PORT_1G)/%: LIBERTY = $(KIT_LIBERTY)
+$(PORT_1G)/%: LEF_FILES = $(KIT_LEF)
+
+$(PORT_1G)/1_synth.hash: $(PORT_RTL) tools/synth.tcl $(PORT_1G_SDC) FORCE
+	$(call hash,$(PORT_1G_SYNTH_DONT_USE))
+$(PORT_1G)/1_synth.v: $(PORT_1G)/1_synth.hash
+	SYNTH_PARAMETERS= SYNTH_BLACKBOXES= SYNTH_DONT_USE='$(PORT_1G_SYNTH_DONT_USE)' SYNTH_STAGES=$(PORT_1G)/1_synth.stages \
+	SYNTH_CELLS=$(PORT_1G)/1_synth.cells SYNTH_NETLIST=$@ $(synthesize)
+
+$(eval $(call stages,$(PORT_1G),vdfe_port_1ghz,$(PORT_1G_SDC) flow/vdfe_port.cfg.tcl))
+$(eval $(call late_stages,$(PORT_1G),vdfe_port_1ghz,$(PORT_1G_SDC) flow/vdfe_port.cfg.tcl,$(KIT_LIBERTY_FAST)))
+$(eval $(call gds,$(PORT_1G)))
+$(eval $(call views,$(PORT_1G),vdfe_port,$(PORT_1G_SDC) $(KIT_LIBERTY_FAST)))
+
+$(TOP_1G)/%: DESIGN = vdfe_top
+$(TOP_1G)/%: RTL_FILES = $(TOP_RTL)
+$(TOP_1G)/%: SDC = $(TOP_1G_SDC)
+$(TOP_1G)/%: SETTINGS = flow/vdfe_top_1ghz.cfg.tcl
+$(TOP_1G)/%: LIBERTY = $(KIT_LIBERTY) $(PORT_1G)/vdfe_port_ss.lib
+$(TOP_1G)/%: LEF_FILES = $(KIT_LEF) $(PORT_1G)/vdfe_port.lef
+
+$(TOP_1G)/1_synth.hash: $(TOP_RTL) tools/synth.tcl $(TOP_1G_SDC) $(PORT_1G)/vdfe_port.lef $(PORT_1G)/vdfe_port_ss.lib \
+  FORCE
+	$(call hash)
+$(TOP_1G)/1_synth.v: $(TOP_1G)/1_synth.hash
+	SYNTH_PARAMETERS= SYNTH_BLACKBOXES=vdfe_port SYNTH_STAGES=$(TOP_1G)/1_synth.stages \
+	SYNTH_CELLS=$(TOP_1G)/1_synth.cells SYNTH_NETLIST=$@ $(synthesize)
+
+$(eval $(call stages,$(TOP_1G),vdfe_top_1ghz,$(TOP_1G_SDC) flow/vdfe_top.cfg.tcl $(PORT_1G)/vdfe_port.lef \
+  $(PORT_1G)/vdfe_port_ss.lib))
+$(eval $(call late_stages,$(TOP_1G),vdfe_top_1ghz,$(TOP_1G_SDC) flow/vdfe_top.cfg.tcl $(PORT_1G_VIEWS), \
+  $(KIT_LIBERTY_FAST) $(PORT_1G)/vdfe_port_ff.lib))
+$(eval $(call gds,$(TOP_1G),$(PORT_1G)/final.gds))
+$(eval $(call views,$(TOP_1G),vdfe_top,$(TOP_1G_SDC) $(PORT_1G_VIEWS_LIBS),$(PORT_1G)/vdfe_port_tt.lib, \
+  $(PORT_1G)/vdfe_port_ff.lib))
+
 # equivalence of the netlist that the placement flow leaves
 $(PORT)/proof.hash: $(PORT_RTL) $(PORT)/1_synth.v $(PORT)/6_stitch.odb $(prove_inputs) FORCE
 	$(call hash)
@@ -237,6 +281,16 @@ check-floorplan: $(PORT)/7_dpl.odb $(TOP)/7_dpl.odb
 	  python3 scripts/check_floorplan.py --def $(TOP)/7_dpl.def --settings flow/vdfe_top.cfg.tcl $(KIT_LEF) $(PORT_VIEWS_LEF); \
 	  test $$port -eq 0 -a $$? -eq 0
 
+synth-port-1ghz: $(PORT_1G)/1_synth.v
+place-port-1ghz: $(PORT_1G)/7_dpl.odb
+route-port-1ghz: $(PORT_1G)/final.odb
+gds-port-1ghz: $(PORT_1G)/final.gds $(PORT_1G)/layout.png
+views-port-1ghz: $(PORT_1G_VIEWS)
+synth-top-1ghz: $(TOP_1G)/1_synth.v
+place-top-1ghz: $(TOP_1G)/7_dpl.odb
+route-top-1ghz: $(TOP_1G)/final.odb
+gds-top-1ghz: $(TOP_1G)/final.gds $(TOP_1G)/layout.png
+views-top-1ghz: $(TOP_1G_VIEWS)
 synth-port: $(PORT)/1_synth.v
 gpl-port: $(PORT)/6_stitch.odb
 place-port: $(PORT)/7_dpl.odb
@@ -264,18 +318,20 @@ PENDING_LISTS ?= signoff/pending tb/pending
 check-pending:
 	$(PYTHON) scripts/check_pending.py $(PENDING_LISTS)
 
-# both steppings of every level to GDS, the sign-off command's release bars on each, then the project's own checks;
-# outside CI
+# both steppings and the 1 GHz grade of every level to GDS, the sign-off command's release bars on each, then the
+# project's own checks of each; outside CI
 signoff: check-pending gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0 \
-  check-power-sources
+  gds-port-1ghz views-port-1ghz gds-top-1ghz views-top-1ghz check-power-sources
 	status=0; \
-	  for config in vdfe_port vdfe_top vdfe_port_b0 vdfe_top_b0; do \
+	  for config in vdfe_port vdfe_top vdfe_port_b0 vdfe_top_b0 vdfe_port_1ghz vdfe_top_1ghz; do \
 	    signoff run signoff/$$config.toml --release -j $(THREADS) || status=1; \
 	  done; \
 	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share latency \
-	    idle-power hold-buffers-top-a0 check-handoff b0-checks prove-port-b0 prove-top-b0 || status=1; \
+	    idle-power hold-buffers-top-a0 check-handoff b0-checks prove-port-b0 prove-top-b0 grade-checks || status=1; \
 	  test $$status -eq 0
 
+.PHONY: synth-port-1ghz place-port-1ghz route-port-1ghz gds-port-1ghz views-port-1ghz synth-top-1ghz place-top-1ghz \
+  route-top-1ghz gds-top-1ghz views-top-1ghz
 .PHONY: all synth-port gpl-port place-port route-port gds-port views-port prove-port synth-top place-top route-top \
   gds-top views-top eco-port views-port-b0 gds-port-b0 eco-top views-top-b0 gds-top-b0 check-floorplan ci signoff \
   check-pending

@@ -223,7 +223,7 @@ if {$partitions ne ""} {
     set gap [expr {$neighbours - $arrival - $insertion}]
     puts [format "clock tree: partition pins at %.1f ps, insertion %.1f ps, their neighbours at %.1f ps" \
       $arrival $insertion $neighbours]
-    if {abs($gap) < $trunk_delay_step / 2} break
+    if {abs($gap) < [expr {[info exists trunk_delay_tolerance] ? $trunk_delay_tolerance : $trunk_delay_step / 2}]} break
     if {$gap > 0} {
       set early [get_pins clkbuf_trunk_root/A]
     } else {
@@ -247,6 +247,10 @@ detailed_placement
 estimate_parasitics -placement
 allow_timing_repair_cells
 repair_timing -setup -setup_margin $setup_margin
+# where setup repair leaves nets over their slew limit, as at the 1 GHz grade's clock, the limits are repaired again
+if {[info exists limits_after_setup_repair] && $limits_after_setup_repair} {
+  repair_limits
+}
 repair_hold
 detailed_placement
 check_placement

@@ -18,6 +18,10 @@ global_route -start_incremental
 repair_limits
 allow_timing_repair_cells
 repair_timing -setup -setup_margin $setup_margin
+# where setup repair leaves nets over their slew limit, as at the 1 GHz grade's clock, the limits are repaired again
+if {[info exists limits_after_setup_repair] && $limits_after_setup_repair} {
+  repair_limits
+}
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion

@@ -47,6 +47,9 @@ IDLE_BENCH_LOG ?= build/signoff/vdfe_top/bench/run.test=workload.log
 IDLE_NETLISTS ?= build/signoff/vdfe_port/layout/final.v build/signoff/vdfe_top/layout/final.v
 IDLE_PORT_SPEF ?= build/signoff/vdfe_port/parasitics/TT.spef
 IDLE_TOP_SPEF ?= build/signoff/vdfe_top/parasitics/TT.spef
+IDLE_SDC ?= constraints/vdfe_top.func.sdc
+# the bench's own dsp_clk period, unless a grade gives another
+IDLE_PLUSARGS ?=
 
 # fill, decap and tap cells have neither function nor simulation model, so the simulated copy leaves them out
 $(IDLE_POWER)/workload.vcd: $(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv scripts/idle_power_dump.sv
@@ -56,7 +59,7 @@ $(IDLE_POWER)/workload.vcd: $(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv script
 	done > $(IDLE_POWER)/netlist.v
 	windows=$$(python3 scripts/idle_power.py --plusargs '$(IDLE_BENCH_LOG)') && \
 	  $(call gate_simulate,idle_power_dump,$(GATE_MODELS) $(IDLE_POWER)/netlist.v tb/vdfe_tb.sv \
-	    scripts/idle_power_dump.sv +test=workload +dump=$@ $$windows) > $(IDLE_POWER)/workload.log 2>&1 \
+	    scripts/idle_power_dump.sv +test=workload $(IDLE_PLUSARGS) +dump=$@ $$windows) > $(IDLE_POWER)/workload.log 2>&1 \
 	  || { tail -20 $(IDLE_POWER)/workload.log; rm -f $@; exit 1; }
 
 idle-power: $(IDLE_POWER)/workload.vcd
@@ -65,7 +68,7 @@ idle-power: $(IDLE_POWER)/workload.vcd
 	  $(foreach library,$(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT SLVT, \
 	    $(NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*))) $(NLDM)/fakeram7_128x64.lib \
 	    $(NLDM)/fakeram_256x64.lib,--liberty $(library)) \
-	  --sdc constraints/vdfe_top.func.sdc --spef $(IDLE_TOP_SPEF) \
+	  --sdc $(IDLE_SDC) --spef $(IDLE_TOP_SPEF) \
 	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(IDLE_PORT_SPEF)) --out $(IDLE_POWER)
 
 .PHONY: bench mutants coverage early-port early-top slvt-share power-sources check-power-sources idle-power

@@ -42,9 +42,12 @@ def tcl_list(text):
     return items
 
 
+# a level's settings may start from another level's by sourcing them, and then set their own
 def read_settings(path):
     text = open(path).read()
     settings, at = {}, 0
+    for match in re.finditer(r"^source (\S+)\s*$", text, re.M):
+        settings.update(read_settings(match.group(1)))
     for match in re.finditer(r"^set (\w+) ", text, re.M):
         if match.start() < at:
             continue

@@ -14,6 +14,7 @@ SLACK = [
     ("hold_into_partitions", "hold into partition inputs"),
     ("setup_out_of_partitions", "setup out of partition outputs"),
     ("hold_out_of_partitions", "hold out of partition outputs"),
+    ("setup_dp_clk_en", "setup from dp_clk_en, into a partition's root clock gate"),
 ]
 CLOCK = [
     ("skew", "max", 100.0, "skew, registers of both levels, gated included"),

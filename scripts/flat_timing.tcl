@@ -168,8 +168,23 @@ foreach {kind name} {max setup min hold} {
   }
 }
 
+# the datapath enable reaches each partition's root clock gate, which is clocked about I ahead of the registers
+set worst ""
+set where ""
+foreach instance $partitions {
+  set path [worst_path max -through [get_pins $instance/dp_clk_en]]
+  if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property $worst slack])} {
+    set worst $path
+    set where $instance
+  }
+}
+put_path $figures setup_dp_clk_en $worst $where
+
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/paths.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $reports/paths.txt
+if {$where ne ""} {
+  report_checks -path_delay max -through [get_pins $where/dp_clk_en] -fields {slew cap fanout} -digits 1 >> $reports/paths.txt
+}
 foreach {kind name} {max setup min hold} {
   dict for {instance pins} $boundary {
     report_checks -path_delay $kind -through [lindex $pins 0] -format end >> $reports/paths.txt

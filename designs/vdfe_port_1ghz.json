@@ -1,0 +1,35 @@
+{
+  "top": "vdfe_port",
+  "files": [
+    "rtl/vdfe_pkg.sv",
+    "rtl/clock_gate.sv", "rtl/sram_coef.sv", "rtl/sram_capture.sv",
+    "rtl/lane_slicer.sv", "rtl/port_lane.sv", "rtl/port_datapath.sv",
+    "rtl/set_ctrl.sv", "rtl/capture_ctrl.sv", "rtl/port_regs.sv", "rtl/vdfe_port.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "dsp_clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "vdfe_tb",
+    "files": [
+      "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/crc8.sv", "rtl/crc16.sv", "rtl/cfg_engine.sv",
+      "rtl/cfg_cdc_mgmt.sv", "rtl/cfg_cdc_dsp.sv", "rtl/cfg_fabric.sv", "rtl/top_regs.sv",
+      "rtl/sym_retime.sv", "rtl/dec_retime.sv", "rtl/lpi_seq.sv", "rtl/mse_mon.sv", "rtl/vdfe_top.sv",
+      "tb/vdfe_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=baud", "+test=headroom", "+test=reorder", "+test=capture_idle",
+                 "+test=framing", "+test=mgmt_reset", "+test=idle", "+test=dsp_reset", "+test=registers"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vdfe_port_model.py",
+  "macros": ["fakeram7_128x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vdfe_port_1ghz.cfg.tcl", "sdc": ["build/1ghz/constraints/vdfe_port.func.sdc"]},
+  "goal": {"figure": "period_ns", "claimed": 1.0},
+  "lineage": {"kind": "own", "documents": []}
+}
