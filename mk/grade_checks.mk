@@ -60,11 +60,14 @@ hold-buffers-top-1ghz: $(GRADE_TOP_LAYOUT)/final.odb
 	python3 scripts/hold_buffers.py $(GRADE_TOP_LAYOUT)/final.def --limit 4 \
 	  $(addprefix --lef ,$(KIT_LEF) $(GRADE_PORT_LAYOUT)/vdfe_port.lef)
 
-# the IR feed points of the grade's top are those of A0's grid, which the grade keeps
+# the IR feed points of the grade's top are those of A0's grid, which the grade keeps; the files' first lines name
+# the layout that each was written from
 check-power-sources-1ghz: $(GRADE_TOP_LAYOUT)/7_dpl.odb scripts/power_sources.py
 	mkdir -p build/power_sources_1ghz
 	python3 scripts/power_sources.py $(GRADE_TOP_LAYOUT)/7_dpl.def build/power_sources_1ghz/sources.toml
-	diff -q $(POWER_SOURCES) build/power_sources_1ghz/sources.toml >/dev/null \
+	grep -v '^#' $(POWER_SOURCES) > build/power_sources_1ghz/committed.points
+	grep -v '^#' build/power_sources_1ghz/sources.toml > build/power_sources_1ghz/grade.points
+	cmp -s build/power_sources_1ghz/committed.points build/power_sources_1ghz/grade.points \
 	  || { echo "power sources: FAIL: $(POWER_SOURCES) is not the grade's grid"; exit 1; }
 	@echo "power sources: PASS: $(POWER_SOURCES) matches the grade's grid"
 
