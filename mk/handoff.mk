@@ -85,7 +85,7 @@ $(eval $(call handoff_stepping,a0,build/vdfe_port,build/vdfe_top,constraints))
 $(eval $(call handoff_stepping,b0,build/vdfe_port_b0,build/vdfe_top_b0,build/b0/constraints))
 $(eval $(call handoff_stepping,1ghz,build/vdfe_port_1ghz,build/vdfe_top_1ghz,build/1ghz/constraints))
 
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-1ghz
 
 check-handoff: check-handoff-a0 check-handoff-b0
 
