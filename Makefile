@@ -309,7 +309,8 @@ eco-top: $(TOP_B0)/final.odb
 views-top-b0: $(TOP_B0_VIEWS)
 gds-top-b0: $(TOP_B0)/final.gds
 prove-port: $(PORT)/proof.pass
-ci: model bench mutants coverage gpl-port prove-port early-port early-top check-floorplan check-pending
+ci: model bench mutants coverage gpl-port prove-port early-port early-top check-floorplan early-port-1ghz early-top-1ghz \
+  check-floorplan-1ghz check-pending
 
 # every row of the pending lists must be a tool row, so that no open design item stands as the sign-off command's
 # fault; make signoff checks this before its first run

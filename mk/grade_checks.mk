@@ -86,12 +86,20 @@ idle-power-1ghz: $(GRADE_TOP_SDC)
 latency-1ghz:
 	$(MAKE) latency $(GRADE_IDLE_INPUTS)
 
+# the grade's constraints against its locked limits before routing, as for A0
+early-port-1ghz: $(GRADE_PORT_LAYOUT)/6_stitch.odb
+	signoff run signoff/vdfe_port_1ghz.toml --early $(GRADE_PORT_LAYOUT)/6_stitch.def -j $(THREADS) \
+	  --out $(SIGNOFF_CI)/early_port_1ghz
+
+early-top-1ghz: $(GRADE_TOP_LAYOUT)/1_synth.v $(GRADE_PORT_LAYOUT)/vdfe_port_tt.lib $(GRADE_PORT_LAYOUT)/vdfe_port_ff.lib
+	signoff run signoff/vdfe_top_1ghz.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/early_top_1ghz
+
 # every own check of the grade, each also after a failure of another
 grade-checks:
 	$(MAKE) -k flat-1ghz scan-shift-port-1ghz scan-shift-top-1ghz xcheck-port-1ghz xcheck-top-1ghz \
 	  check-floorplan-1ghz slvt-share-1ghz latency-1ghz idle-power-1ghz hold-buffers-top-1ghz \
 	  check-power-sources-1ghz check-handoff-1ghz
 
-.PHONY: flat-1ghz flat-1ghz-ss flat-1ghz-ff scan-shift-port-1ghz scan-shift-top-1ghz xcheck-port-1ghz \
+.PHONY: early-port-1ghz early-top-1ghz flat-1ghz flat-1ghz-ss flat-1ghz-ff scan-shift-port-1ghz scan-shift-top-1ghz xcheck-port-1ghz \
   xcheck-top-1ghz check-floorplan-1ghz slvt-share-1ghz hold-buffers-top-1ghz check-power-sources-1ghz \
   idle-power-1ghz latency-1ghz grade-checks
