@@ -17,6 +17,24 @@ vdfe_port,setup_slack_ns,0.039808
 vdfe_port,synth_cells,19842
 vdfe_port,timed_endpoints,22762
 vdfe_port,wire_length_um,129027
+vdfe_port_1ghz,bench_full_end_ns,29750
+vdfe_port_1ghz,bench_full_start_ns,29350
+vdfe_port_1ghz,bench_latency_cycles,12
+vdfe_port_1ghz,bench_quiet_end_ns,31678
+vdfe_port_1ghz,bench_quiet_start_ns,31278
+vdfe_port_1ghz,bench_symbols_per_kcycle,1000
+vdfe_port_1ghz,cell_area_um2,4283.97
+vdfe_port_1ghz,core_area_um2,9810.59
+vdfe_port_1ghz,die_area_um2,10268.8
+vdfe_port_1ghz,excepted_endpoints,4
+vdfe_port_1ghz,exceptions,3
+vdfe_port_1ghz,hold_slack_ns,0.007972
+vdfe_port_1ghz,period_ns,1
+vdfe_port_1ghz,power_mw,19.8565
+vdfe_port_1ghz,setup_slack_ns,0.012046
+vdfe_port_1ghz,synth_cells,20407
+vdfe_port_1ghz,timed_endpoints,22762
+vdfe_port_1ghz,wire_length_um,130506
 vdfe_port_b0,bench_full_end_ns,30660
 vdfe_port_b0,bench_full_start_ns,30215
 vdfe_port_b0,bench_latency_cycles,12
@@ -54,6 +72,25 @@ vdfe_top,setup_slack_ns,0.104498
 vdfe_top,synth_cells,11653
 vdfe_top,timed_endpoints,15527
 vdfe_top,wire_length_um,387576
+vdfe_top_1ghz,bench_full_end_ns,29750
+vdfe_top_1ghz,bench_full_start_ns,29350
+vdfe_top_1ghz,bench_latency_cycles,12
+vdfe_top_1ghz,bench_quiet_end_ns,31678
+vdfe_top_1ghz,bench_quiet_start_ns,31278
+vdfe_top_1ghz,bench_symbols_per_kcycle,1000
+vdfe_top_1ghz,cell_area_um2,3126.01
+vdfe_top_1ghz,core_area_um2,113350
+vdfe_top_1ghz,die_area_um2,114810
+vdfe_top_1ghz,excepted_endpoints,400
+vdfe_top_1ghz,exceptions,16
+vdfe_top_1ghz,hold_slack_ns,0.00613
+vdfe_top_1ghz,max_delays_ns,1
+vdfe_top_1ghz,period_ns,1
+vdfe_top_1ghz,power_mw,170.725
+vdfe_top_1ghz,setup_slack_ns,0.047451
+vdfe_top_1ghz,synth_cells,11640
+vdfe_top_1ghz,timed_endpoints,15528
+vdfe_top_1ghz,wire_length_um,382210
 vdfe_top_b0,bench_full_end_ns,30660
 vdfe_top_b0,bench_full_start_ns,30215
 vdfe_top_b0,bench_latency_cycles,12
