@@ -7,7 +7,8 @@ hand, recomputed its budgets and reported only faults that they could show,
 each with its failing case. Findings R1 to R11 come from that review. The
 revised plan was reviewed again in the same way, which gave cases C1 to C5. The
 plan was fixed as stated below, and the specification describes the fixed
-design.
+design. The plan of the 1 GHz grade was reviewed against its budgets in the
+same way, which gave findings G1 to G4.
 
 The last column names the testbench run (a plusarg of the top-level testbench)
 or the run that covers each row; the runs are recorded in the run table of
@@ -166,3 +167,40 @@ or the run that covers each row; the runs are recorded in the run table of
        the sign-off timing does, and the canceller and decoder clocks are
        aligned to that arrival.
      - flat timing script ``scripts/flat_timing.tcl`` at SS and FF, run F1
+   * - G1
+     - The top's IR drop of 1.39% at 900 MHz grows with the current to about
+       1.54% at 1 GHz with A0's SLVT share. SLVT leaks about ten times as much
+       as LVT at TT, so the 1.6% limit is reached near 17% SLVT, well before
+       the 28% share limit.
+     - serious
+     - The top's drop bounds SLVT first. It is estimated from the grade's
+       first placed power with its real SLVT share before routing, and the
+       grid is strengthened only if the estimate demands it, with the chip
+       grid's 20 um feed pitch unchanged.
+     - runs G1E (estimate 1.55% at 5.5% SLVT, grid unchanged) and GT2S
+       (sign-off drop 1.56% and 1.53%) in ``runs/grade-1ghz.rst``
+   * - G2
+     - A grade sized from its own synthesis gets a larger outline, or on A0's
+       outline a higher utilization.
+     - serious
+     - The grade takes A0's outlines as built and must place within the
+       floorplan check's 52% to 57%.
+     - floorplan check on the grade's placed partition (52.8%, GS2) and the
+       die-area goals of GP2 and GT2S
+   * - G3
+     - At 28% SLVT quiet power is about 9% of a 1 GHz full load, so quiet
+       power does not bound SLVT first, as the plan said.
+     - minor
+     - The order of the limits is the top's IR drop, the 28% share, then quiet
+       power.
+     - SLVT share (5.74%) and quiet power (3.47% of full load) of the grade, run GC1
+   * - G4
+     - 700 + 267 + 33 ps fill the 1.000 ns period, so a boundary path that
+       uses both budgets has no room for the 100 ps clock window or the derate
+       on unshared branches, and an enable into a partition's root clock gate,
+       clocked about I early, has less than the table gives.
+     - minor
+     - The budgets count from the mean clock arrival, and flat timing judges
+       the window.
+     - flat timing of the grade at SS and FF, with the worst ``dp_clk_en``
+       path into a partition's root clock gate (+275.1 ps at SS)

@@ -8,7 +8,7 @@ hold uncertainty and a 75 ps transition limit on data nets; the clock trees,
 frozen with A0's layout, keep A0's 100 ps in both steppings. ``make handoff``
 collects the views of both levels and both steppings, A0 in
 ``build/handoff/a0/`` and B0 in ``build/handoff/b0/``, each with a folder per
-level. Every figure below names the run in ``runs/`` that measured it.
+level, and those of the 1 GHz speed grade in ``build/handoff/1ghz/``. Every figure below names the run in ``runs/`` that measured it.
 
 Sign-off
 --------
@@ -73,6 +73,66 @@ insertion delay and the T, I and window budgets of the specification. On the
 routed netlists of both levels the testbench's workload measures a latency of
 12 cycles and a standard-cell power with all ports quiet of 3.48% of full load
 in A0 and 3.46% in B0 (RS3), against 13 cycles and 15%.
+
+1 GHz grade
+-----------
+
+The grade is the same RTL with ``dsp_clk`` at 1.000 ns in the functional mode,
+built from synthesis to GDS at that clock on A0's outlines, pins, macro
+placement, rows, channels, power grid and clock-tree structure
+(``runs/grade-1ghz.rst``). Its configurations are ``vdfe_port_1ghz`` and
+``vdfe_top_1ghz``, and ``make handoff`` puts its views in
+``build/handoff/1ghz/``, named as A0's. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - A0
+     - 1 GHz grade
+   * - ``dsp_clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - partition boundary budget (70% of the period)
+     - 778 ps
+     - 700 ps
+   * - top's maximum delays (resets, crossing)
+     - 1.111 ns
+     - 1.000 ns
+   * - SRAM power taken by the IR check
+     - 2 mW each
+     - 2.22 mW each
+   * - setup / hold, partition
+     - +39.8 / +11.5 ps
+     - +12.0 / +8.0 ps (GP2)
+   * - setup / hold, top
+     - +104.5 / +5.5 ps
+     - +47.5 / +6.1 ps (GT2S)
+   * - power, full load, TT, partition / block
+     - 17.7 / 152.5 mW
+     - 19.9 / 170.7 mW (GP2, GT2S)
+   * - standard-cell power, all ports quiet, over full load
+     - 3.48%
+     - 3.47% (4.63 of 133.46 mW, GC1)
+   * - SLVT share of the block's cells
+     - 1.59%
+     - 5.74%
+   * - static IR drop, partition / top (limits 0.4% / 1.6%)
+     - 0.24% / 1.39%
+     - 0.33% / 1.56%
+   * - T / I, worst, SS
+     - 199 / 176 ps
+     - 230 / 178 ps
+
+The port budgets (symbols 445 ps in, decisions 555 ps out, configuration
+1.8 ns, idle 500 ps), the shift mode, the management clock, the transition
+limit, die, pins and supply feed are A0's. Power rises with the clock and with
+SLVT's leakage: the partition's SLVT share is 5.8% against A0's 1.6%. The top's
+IR drop of 1.56% leaves 0.04 points to the limit, and it holds only with the
+chip grid's feed at a pitch of 20 um or less, as for A0. The grade's netlists
+are not those of A0; the two grades share their RTL, constraints source and
+layout settings, not their layouts.
 
 Steppings
 ---------

@@ -9,7 +9,8 @@ the pairs. Each partition holds a 128x64 SRAM of feedback sets and a 256x64
 capture SRAM. The top, `vdfe_top`, adds the in-band configuration packet engine
 on the management clock, the bus retiming, low-power-idle sequencing and a
 mean-squared-error monitor. The block is hardened as one partition placed eight
-times under the top: about 258,000 cells and 16 SRAMs.
+times under the top: about 258,000 cells and 16 SRAMs. A 1 GHz speed grade of
+the same RTL is built at its own clock on the same floorplan.
 
 <img src="runs/vdfe_top.png" width="360" alt="vdfe_top layout">
 
@@ -135,6 +136,42 @@ and equivalence run in the tools named in `tools/README.rst`, with the versions
 used. OpenROAD, KLayout, Verilator, Python 3, make, jq and ImageMagick serve the
 pictures, the GDS merge and the scripts. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
+
+## 1 GHz grade
+
+The grade (`vdfe_port_1ghz`, `vdfe_top_1ghz`) is the released RTL with
+`dsp_clk` at 1.000 ns, synthesized and laid out at that clock on A0's outlines,
+pins, macros, grid and clock-tree structure, with settings of its own
+(`flow/*_1ghz.cfg.tcl`). Its constraints are written from A0's by changing the
+one period line from which every clock-scaled budget derives (`make
+grade-constraints`). The diagnosis of release 1.1 at the new period, the method
+and the runs are in `runs/grade-1ghz.rst`. Release 1.1's layouts of both
+steppings are unchanged by the grade (RELEASE_DIGESTS).
+
+| Target | Limit | Grade | Runs | State |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | partition PASS; top, every check but levels, which needed the partition's record run | GP2, GT2S | partition met, top open until the release run |
+| setup, partition / top, SS | 0 ps at 1.000 ns | +12.0 / +47.5 ps | GP2, GT2S | met |
+| hold, partition / top, FF | 0 ps | +8.0 / +6.1 ps | GP2, GT2S | met |
+| flat setup / hold across both levels | 0 ps | +14.4 / +0.5 ps | GC1 | met |
+| clock skew / insertion over both levels | 100 / 595 ps | 22.5 / 408.1 ps SS | GC1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 230 / 178 / 16 ps | GC1 | met |
+| worst `dp_clk_en` path into a partition's root clock gate | 0 ps | +275.1 ps SS | GC1 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | GC1 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | GT2S | met |
+| standard-cell power, all ports quiet, over full load | 15% | 3.47% | GC1 | met |
+| SLVT share | 28% of cells | 5.74% | GC1 | met |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.33% / 1.56% | GP2, GT2S | met |
+| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | GP2, GT2S | met |
+| placed partition utilization | 52% to 57% | 52.8% | GC1 | met |
+| top's hold cells over its cell area | 4% | 3.29% | GC1 | met |
+| scan shift through every chain | 36 chains | all pass | GC1 | met |
+| no unknown control output after reset | none | none | GC1 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | GC1 | met |
+
+Open for the grade: the top's IR drop leaves 0.04 points to its limit, and flat
+hold at FF 0.5 ps, on a decision output whose reference register in flat
+timing is a partition register (see `runs/grade-1ghz.rst`).
 
 ## Building and testing
 
