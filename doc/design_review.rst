@@ -7,8 +7,9 @@ hand, recomputed its budgets and reported only faults that they could show,
 each with its failing case. Findings R1 to R11 come from that review. The
 revised plan was reviewed again in the same way, which gave cases C1 to C5. The
 plan was fixed as stated below, and the specification describes the fixed
-design. The plan of the 1 GHz grade was reviewed against its budgets in the
-same way, which gave findings G1 to G4.
+design. The plan of the 1 GHz grade was read against its budgets by one
+further reviewer who got only the requirements and the plan, which gave
+findings G1 to G4.
 
 The last column names the testbench run (a plusarg of the top-level testbench)
 or the run that covers each row; the runs are recorded in the run table of
@@ -177,16 +178,17 @@ or the run that covers each row; the runs are recorded in the run table of
        first placed power with its real SLVT share before routing, and the
        grid is strengthened only if the estimate demands it, with the chip
        grid's 20 um feed pitch unchanged.
-     - runs G1E (estimate 1.55% at 5.5% SLVT, grid unchanged) and GT2S
-       (sign-off drop 1.56% and 1.53%) in ``runs/grade-1ghz.rst``
+     - runs G1E (estimate from placed power 1.55% at 5.5% SLVT, made after
+       the top was routed) and GT2S (sign-off drop 1.56% and 1.53%, A0's grid)
+       in ``runs/grade-1ghz.rst``
    * - G2
      - A grade sized from its own synthesis gets a larger outline, or on A0's
        outline a higher utilization.
      - serious
      - The grade takes A0's outlines as built and must place within the
        floorplan check's 52% to 57%.
-     - floorplan check on the grade's placed partition (52.8%, GS2) and the
-       die-area goals of GP2 and GT2S
+     - floorplan check on the grade's placed partition (52.8%, run GC1 on GS2)
+       and the die-area goals of GP2 and GT2S
    * - G3
      - At 28% SLVT quiet power is about 9% of a 1 GHz full load, so quiet
        power does not bound SLVT first, as the plan said.
@@ -202,5 +204,7 @@ or the run that covers each row; the runs are recorded in the run table of
      - minor
      - The budgets count from the mean clock arrival, and flat timing judges
        the window.
-     - flat timing of the grade at SS and FF, with the worst ``dp_clk_en``
-       path into a partition's root clock gate (+275.1 ps at SS)
+     - flat timing of the grade at SS and FF in run GC1: the worst
+       ``dp_clk_en`` path into a partition's root clock gate +275.1 ps at SS,
+       the window 15.6 ps at SS and 24.0 ps at FF, and flat hold +0.5 ps at FF
+       on ``dec4_data[13]``

@@ -8,7 +8,8 @@ hold uncertainty and a 75 ps transition limit on data nets; the clock trees,
 frozen with A0's layout, keep A0's 100 ps in both steppings. ``make handoff``
 collects the views of both levels and both steppings, A0 in
 ``build/handoff/a0/`` and B0 in ``build/handoff/b0/``, each with a folder per
-level, and those of the 1 GHz speed grade in ``build/handoff/1ghz/``. Every figure below names the run in ``runs/`` that measured it.
+level, and those of the 1 GHz speed grade in ``build/handoff/1ghz/``. Every
+figure below names the run in ``runs/`` that measured it.
 
 Sign-off
 --------
@@ -80,9 +81,12 @@ in A0 and 3.46% in B0 (RS3), against 13 cycles and 15%.
 The grade is the same RTL with ``dsp_clk`` at 1.000 ns in the functional mode,
 built from synthesis to GDS at that clock on A0's outlines, pins, macro
 placement, rows, channels, power grid and clock-tree structure
-(``runs/grade-1ghz.rst``). Its configurations are ``vdfe_port_1ghz`` and
+(``runs/grade-1ghz.rst``). Its layout settings extend A0's, and its netlists
+and layouts are its own. Its configurations are ``vdfe_port_1ghz`` and
 ``vdfe_top_1ghz``, and ``make handoff`` puts its views in
-``build/handoff/1ghz/``, named as A0's. What differs for the chip:
+``build/handoff/1ghz/``, named as A0's. The partition is signed off (GP2). The
+top passed every check but the one that asks for the partition's passing run
+(GT2S), and its verdict under the release bars is that of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -104,35 +108,47 @@ placement, rows, channels, power grid and clock-tree structure
      - 2 mW each
      - 2.22 mW each
    * - setup / hold, partition
-     - +39.8 / +11.5 ps
+     - +39.8 / +11.5 ps (SO4)
      - +12.0 / +8.0 ps (GP2)
    * - setup / hold, top
-     - +104.5 / +5.5 ps
+     - +104.5 / +5.5 ps (ST5)
      - +47.5 / +6.1 ps (GT2S)
    * - power, full load, TT, partition / block
-     - 17.7 / 152.5 mW
+     - 17.7 / 152.5 mW (SO4, ST5)
      - 19.9 / 170.7 mW (GP2, GT2S)
    * - standard-cell power, all ports quiet, over full load
-     - 3.48%
-     - 3.47% (4.63 of 133.46 mW, GC1)
+     - 3.48% (RS3)
+     - 3.47%, 4.63 of 133.46 mW (GC1)
    * - SLVT share of the block's cells
-     - 1.59%
-     - 5.74%
+     - 1.59% (RS3)
+     - 5.74% (GC1)
    * - static IR drop, partition / top (limits 0.4% / 1.6%)
-     - 0.24% / 1.39%
-     - 0.33% / 1.56%
+     - 0.24% / 1.39% (SO4, ST5)
+     - 0.33% / 1.56% (GP2, GT2S)
    * - T / I, worst, SS
-     - 199 / 176 ps
-     - 230 / 178 ps
+     - 199 / 176 ps (RS3)
+     - 230 / 178 ps (GC1)
+   * - top's ``dsp_clk`` reference arrival, late at SS / early at FF
+     - 415.7 / 221.0 ps (RS3)
+     - 437.7 / 234.6 ps (GC1)
+   * - top's ``mgmt_clk`` reference arrival, late at SS / early at FF
+     - 163.2 / 85.8 ps (RS3)
+     - 169.2 / 89.7 ps (GC1)
+   * - partition's ``dsp_clk`` reference arrival, late at SS / early at FF
+     - 192.2 / 95.7 ps (RS3)
+     - 195.1 / 97.5 ps (GC1)
 
 The port budgets (symbols 445 ps in, decisions 555 ps out, configuration
 1.8 ns, idle 500 ps), the shift mode, the management clock, the transition
-limit, die, pins and supply feed are A0's. Power rises with the clock and with
-SLVT's leakage: the partition's SLVT share is 5.8% against A0's 1.6%. The top's
-IR drop of 1.56% leaves 0.04 points to the limit, and it holds only with the
-chip grid's feed at a pitch of 20 um or less, as for A0. The grade's netlists
-are not those of A0; the two grades share their RTL, constraints source and
-layout settings, not their layouts.
+limit, die, pins and supply feed are A0's. The canceller's and decoder's
+clocks must be aligned to the grade's own reference arrivals, which the
+grade's hand-off constraints state. Power rises with the clock. The workload's
+energy is nearly A0's (7.94 against 7.88 nJ in a partition), and the
+partition's leakage rises from 0.30 to 0.31 mW with 5.8% SLVT against A0's
+1.6%. The top's IR drop of 1.56% leaves 0.04 points to the limit, computed, as
+for A0, with the 540 and 510 feed points of a chip grid at a 20 um pitch. The
+grade's power, idle ratio, IR drop and SRAM paths are estimates for the reasons
+given under Estimates, with each SRAM taken at 2.22 mW.
 
 Steppings
 ---------
@@ -228,9 +244,10 @@ Estimates
 ---------
 
 The kit's SRAMs have a typical timing view alone, so these figures of both
-steppings are estimates: the setup and hold slack of every path that starts or
+steppings and of the 1 GHz grade are estimates: the setup and hold slack of every path that starts or
 ends at an SRAM pin, at every corner (the SRAMs carry twice the cells' derate
-for it), the power of the SRAMs (2 mW each, as the limits state) and therefore
+for it), the power of the SRAMs (2 mW each as the limits state, 2.22 mW at
+1 GHz) and therefore
 the block's power, the idle power ratio and the IR drop. The SRAMs are black
 boxes in the GDS, checked at their pins only by DRC and LVS.
 

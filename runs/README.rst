@@ -6,8 +6,9 @@ at FF, from the flow's own timing on the parasitics of that stage unless the
 row names the sign-off command. Area is standard-cell area without fill, taps
 counted, SRAMs apart. A dash means the stage did not report that figure. Every
 whole sign-off run without the release bars was made with ``--record`` but the
-B0 top's runs inside ``make signoff`` of RS2, and ``signoff.csv`` holds the
-figures of the last recorded run of each configuration.
+B0 top's runs inside ``make signoff`` of RS2 and GP1, and ``signoff.csv`` holds
+the figures of the last recorded run of each configuration. GS2, GT2, GP1 and
+GT2S ran on the tree that was then committed as 34d270c.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +575,7 @@ figures of the last recorded run of each configuration.
      - 3,126
      - `grade-1ghz.rst`_
    * - GP2
-     - vdfe_port_1ghz, 8cf9f83
+     - vdfe_port_1ghz, tree of 8cf9f83
      - sign-off, record, PASS
      - +12.0
      - 0
@@ -584,7 +585,7 @@ figures of the last recorded run of each configuration.
      - 4,284
      - `grade-1ghz.rst`_
    * - GC1
-     - both grade levels, 34d270c
+     - both grade levels, 34d270c, 823eb6e and 443b012
      - own checks of the grade (make grade-checks)
      - +14.4 flat
      - 0

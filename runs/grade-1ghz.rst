@@ -3,11 +3,10 @@
 
 The grade is release 1.1's RTL (frozen at a58d897, ``NUM_TAPS`` 10) with
 ``dsp_clk`` at 1.000 ns in the functional mode, on A0's outlines, pins,
-macros, rows, channels, grid and clock-tree structure. This record gives the
-failing paths of release 1.1 at the new period (run DG2), the method chosen,
-the builds that led to the grade's layouts (GS1, GS2, GT1, GT2), the top's IR
-estimate before routing (G1E), and the sign-off and own checks of the grade.
-Slack is in ps, setup at SS and hold at FF unless a corner is named.
+macros, rows, channels, grid and clock-tree structure. Slack is in ps, setup
+at SS and hold at FF unless a corner is named. GS2, GT2, GP1 and GT2S ran on
+the tree that was then committed as 34d270c, and GP2 on that of 8cf9f83 (the
+stage and sign-off inputs hash the same).
 
 DG2: release 1.1 at 1.000 ns
 ----------------------------
@@ -18,11 +17,16 @@ run, the partition's timing views for the top) with copies of the constraints
 at a period of 1000 ps, a partition boundary of 700 ps and the top's maximum
 delays at 1000 ps. At 1.111 ns the same scripts give the sign-off figures
 exactly (partition +39.81 / +11.48, top +104.50 / +5.54). It is a timing study,
-not a sign-off run.
+not a sign-off run, made after the grade's first builds as a comparison. It
+left out TT, the shift mode and flat timing, timed the top with the
+partition's views of 1.111 ns, and could not change flops to SLVT, since the
+flow reads no sequential SLVT library.
 
 The partition fails by 65.4 ps, with a total of -4,844.2 ps over 123
-endpoints, all lane registers; no SRAM pin, boundary port or other register
-fails.
+endpoints. Every one is a lane register, and no SRAM pin, boundary port or
+other register fails. The plan's count was 125 endpoints, all in the closing
+stages. The candidate registers, where the closing stage's loops end, keep
++95.5 ps, and the misses lie in the partial sums and the select loop.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +79,8 @@ partial-sum paths are ripple chains of ``FAx1`` cells into which timing repair
 at 1.111 ns put pairs of inverters (281 of the 908 ps on the worst path).
 The select-loop paths spend 145 to 190 ps in the select decode and its fan-out
 of 16 to 22 before the candidate multiplexer, then the carry chain and the
-slicer. The tree gives these paths no useful skew: every capture register is
-clocked 11.5 to 15 ps before its launch register.
+slicer. The tree gives these paths no useful skew, since every capture
+register is clocked 11.5 to 15 ps before its launch register.
 
 .. code-block:: text
 
@@ -84,11 +88,11 @@ clocked 11.5 to 15 ps before its launch register.
        22   13.42   32.33   24.09  356.92 v _27322_/Y (INVx5_ASAP7_75t_L)
         8   11.13   35.93   46.33  437.85 v rebuffer1411/Y (BUFx4_ASAP7_75t_L)
 
-Changing LVT cells to SLVT in the timer, on the routed wires: every LVT cell
-on the failing paths (6,869) reaches +6.8 ps at a 25.2% SLVT share, past the
-top's IR bound of about 17% (design review, G1); by slack, 778 cells reach
-0 ps at 4.25% and 1,041 reach +10.1 ps at 5.15%. Hold does not change with the
-period (+11.48 ps, also with the 1,041 changes).
+LVT cells were also changed to SLVT in the timer, on the routed wires. Every
+LVT cell on the failing paths (6,869) gives +6.8 ps at a 25.2% SLVT share,
+past the top's IR bound of about 17% (design review, G1). Changed by slack,
+778 cells reach 0 ps at 4.25% and 1,041 reach +10.1 ps at 5.15%. Hold does not
+change with the period (+11.48 ps, also with the 1,041 changes).
 
 The top fails on one path alone, ``scan_in[4]`` into ``u_port1/scan_in[0]`` in
 the functional mode, at -6.5 ps (nine buffers, 218 ps, already SLVT). The
@@ -107,32 +111,36 @@ Method
 ------
 
 The grade is built from synthesis at its own clock on A0's floorplan, as the
-plan gives, and not by an ECO on release 1.1's routed databases. Both could
-close the partition: by the estimate above, an ECO of threshold voltages alone
-reaches about +10 ps with 1,041 cells changed (5.15% SLVT) and stops at
-+15 ps, when the worst path has no LVT cell left. The failing paths are deep
-logic with almost no wire, and a build at the new period lets synthesis and
-repair rebuild and size them rather than only change their threshold
-voltage, where an ECO's margin ends at that bound. The build also gives the
-grade its own databases from the start, so that release 1.1's stay untouched.
-It reached +12.0 ps in sign-off with 5.8% SLVT (GP2).
+plan gives, and not by an ECO on release 1.1's routed databases. The failing
+paths are deep logic with almost no wire, and a build at the new period lets
+synthesis and repair rebuild and size them rather than only change their
+threshold voltage. The build also gives the grade its own databases from the
+start, so that release 1.1's stay untouched. DG2, made afterwards, shows that
+an ECO could also have closed the partition. By its estimate a change of
+threshold voltages alone reaches about +10 ps with 1,041 cells (5.15% SLVT)
+and stops at +15 ps, when the worst path has no LVT cell left. The build
+reached +12.0 ps in sign-off (GP2) with 5.8% SLVT (GS2's layout).
 
 SLVT is chosen by slack. The grade's partition is synthesized to LVT alone,
-and the layout's timing repair may use SLVT, which it takes only on paths that
-miss. The order of the limits on SLVT is the top's IR drop (about 17%), the
-28% share, then quiet power.
+and the layout's timing repair may use SLVT. Before detailed routing that
+repair sizes all cells together for slack and area, so SLVT also lands on
+paths that met (its own note says so), and 1,601 cells (5.8%) end SLVT. The
+SLVT cells are therefore not confined to the loop cones, and a repair of the
+failing paths alone was not tried. The order of the limits on SLVT is the
+top's IR drop (about 17%), the 28% share, then quiet power.
 
 Constraints
 -----------
 
-Every constraint that scales with ``dsp_clk`` is derived from one line of each
-constraints file (``set dsp_period 1111``): the partition boundary at 70% of
-the period, rounded to the picosecond (778 ps, 700 ps at 1.000 ns), and the
-top's three maximum delays of one period in both modes. ``make
+Every constraint that scales with ``dsp_clk`` is derived from one line,
+``set dsp_period 1111``, in each of the three constraints files that have
+such a constraint. These are the partition boundary at 70% of the period,
+rounded to the picosecond (778 ps, 700 ps at 1.000 ns), and the top's maximum
+delays of one period, three in the functional mode and two in the shift mode. ``make
 grade-constraints`` writes the grade's files from A0's with that line at 1000
-(``scripts/grade_constraints.py``). A0's constraints as read are unchanged: a
-``write_sdc`` of the old and the new files on A0's netlists is equal in all four
-modes and levels. Between the grades, ``write_sdc`` differs in these lines
+(``scripts/grade_constraints.py``). A0's constraints as read are unchanged, as
+a ``write_sdc`` of the old and the new files on A0's netlists is equal for both
+modes of both levels. Between the grades, ``write_sdc`` differs in these lines
 alone:
 
 .. list-table::
@@ -153,8 +161,12 @@ alone:
      - the maximum delays of both crossing directions, 1111 to 1000
 
 With these changes in (commit dbc31f9), ``make all`` from an empty build gave
-release 1.1's twelve final DEF, netlist and SPEF files and its four GDS byte
-for byte (the digests of ``release-rs3.rst``).
+release 1.1's twelve final DEF, netlist and SPEF files with the digests of
+``release-rs3.rst``, and its four GDS equal to RS3's by ``cmp``. The same build
+brought up to 34d270c, which also changed the synthesis script and the clock
+tree and global routing stages that A0 runs, redid A0's and B0's stages from
+synthesis and gave the same files again. It built the grade too, equal to
+GS2's and GT2's layouts, with four threads of synthesis against eight.
 
 Builds
 ------
@@ -169,8 +181,9 @@ Builds
      - Routed, flow
      - SLVT
    * - GS1
-     - partition, synthesis at 1000 ps with LVT and SLVT (20,135 cells, -42.3
-       ps by the synthesis estimate, on output ports)
+     - partition, synthesis at 1000 ps with LVT and SLVT (20,135 cells,
+       -42.3 ps at ideal clocks, a 35 ps miss by synthesis's layout estimate,
+       on output ports)
      - +22.1
      - +10.0 / +10.8
      - 19.0% (5,482 of 28,859)
@@ -191,25 +204,27 @@ Builds
      - \-
 
 GS1's tree stage first stopped on five pins up to 6 ps over the 100 ps slew
-limit, among them the scan enable of a lane's candidate registers: setup repair
-at 1.000 ns rebuffered nets that the design repair had met. The grade's
+limit, among them the scan enable of a lane's candidate registers, because
+setup repair at 1.000 ns rebuffered nets that the design repair had met. The grade's
 partition repairs its limits again after setup repair, at the tree and at
-global routing. GS1 then met timing, but with 19% SLVT, which the top's IR
-drop cannot carry. GS2 maps the partition to LVT and leaves SLVT to repair:
-5.8%, setup +8.0 and hold +9.1 in the flow. Its placed utilization is 52.8%,
-within 52% to 57%, on A0's core of 139.752 x 70.2 um.
+global routing. GS1 then met timing, but with 19% SLVT, above the bound of
+about 17% that the design review's G1 estimates for the top's IR drop. GS2 maps
+the partition to LVT and leaves SLVT to repair. It ends with 5.8% SLVT, setup
++8.0 and hold +9.1 in the flow. Its placed utilization is 52.8%, within 52% to
+57%, on A0's core of 139.752 x 70.2 um.
 
-GT1 stopped at the tree with T = 351 ps. The trunk's delay loop inserts a buffer
-at the trunk's root or ahead of the register tree until the partition pins lie
-within half a step of their neighbours less I. A buffer ahead of the register
-tree also unloads the root net, which brings the partition pins about 20 ps
-earlier, so each step moved the gap by about 44 ps and the loop ran -26.4,
-+17.5, -10.3, +13.9 and on to its limit of twelve buffers. GT2 widens the
-window to 12 ps in the grade's top settings and stops at -10.3 (T 230.5 ps at
-the tree). The top's setup after the tree was -13.1 ps; global routing and its
+GT1 stopped at the tree on the 250 ps bound of T, at 353 to 354 ps at SS
+(the loop's own last reading was 351.2 ps). The trunk's delay loop inserts a
+buffer at the trunk's root or ahead of the register tree until the partition
+pins lie within half a step of their neighbours less I. A buffer ahead of the
+register tree also unloads the root net, which brings the partition pins about
+20 ps earlier. The steps therefore moved the gap by about 44 and 25 ps in turn,
+and the loop ran -26.4, +17.5, -10.3, +13.9 and on to its limit of twelve
+buffers. GT2 widens the window to 12 ps in the grade's top settings and stops
+at -10.3, with T at 230.5 ps at the tree. The top's setup after the tree was -13.1 ps; global routing and its
 repair gave +6.5, and the finished layout +64.9 in the flow.
 
-No last violation was left for an ECO stage: both levels meet timing in
+No last violation was left for an ECO stage, since both levels meet timing in
 sign-off from the flow.
 
 The failing classes of DG2, timed the same way on GP2's sign-off files (worst
@@ -252,14 +267,15 @@ The worst path of the grade's partition now starts at an input port (the
 boundary budget of 700 ps), and the select loop, rebuilt at the new period,
 has 89 ps or more.
 
-G1E: the top's IR drop before routing
--------------------------------------
+G1E: the top's IR drop from placed power
+----------------------------------------
 
-The sign-off command extracts only routed nets, so the estimate before routing
-scales release 1.1's sign-off drop (1.39%, ST5) with the block's power. Power
-at TT was taken by OpenROAD on the placed databases of both grades, with
-placement parasitics and an input activity of 0.1 (``7_dpl``, SLVT 4.7% at the
-top and 5.6% in the partition, 5.5% of the block's cells):
+The sign-off command extracts only routed nets, so the estimate scales release
+1.1's sign-off drop (1.39%, ST5) with the block's power. Power at TT was taken
+by OpenROAD on the placed databases of both grades (``7_dpl``), with placement
+parasitics and an input activity of 0.1. At placement the grade has 4.7% SLVT
+at the top and 5.6% in the partition, 5.5% of the block's cells. The estimate
+was made once GT2 had been routed on A0's grid, so it did not decide the grid.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +297,9 @@ top and 5.6% in the partition, 5.5% of the block's cells):
 With release 1.1's sign-off power (8 x 17.70 mW of partitions and 10.9 mW of
 the top's own cells), the grade draws about 8 x 19.88 + 11.3 = 170.3 mW, 1.117
 times A0's 152.5 mW, and the top's drop comes to about 1.39% x 1.117 = 1.55%,
-under 1.6%. The grid was left as it is. The sign-off run of the top then read
-1.56% on ``VDD`` and 1.53% on ``VSS`` (GT2S), with the chip grid's 20 um feed
-pitch.
+under 1.6%. The sign-off run of the top read 1.56% on ``VDD`` and 1.53% on
+``VSS`` (GT2S), with the 540 and 510 feed points of the chip grid's 20 um
+pitch. Neither asks for a stronger grid, and the grid is A0's.
 
 Sign-off
 --------
@@ -337,7 +353,8 @@ GC1 ran its targets on GS2 and GT2 in two parts, the checks on the layouts at
 commit 34d270c (the IR feed-point check again at 823eb6e, after it had failed
 on the first line of the two files alone, which names the layout each was
 written from), and latency, idle power and the hand-off check, which read the
-sign-off runs, at 443b012 on GP2 and GT2S.
+sign-off runs, at 443b012 on GP2 and GT2S. The feed-point check passed again
+at c29fda3.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +375,9 @@ sign-off runs, at 443b012 on GP2 and GT2S.
    * - T / I / window, worst, SS
      - 229.8 / 178.3 / 15.6
      - 250 / 250 / 50
+   * - window, worst, FF
+     - 24.0
+     - 50
    * - worst ``dp_clk_en`` path into a partition's root clock gate, SS
      - +275.1
      - 0
@@ -387,18 +407,26 @@ sign-off runs, at 443b012 on GP2 and GT2S.
      - equal
 
 Flat hold at FF is +0.5 ps, on ``u_dec_retime.g_port[4].data[13]`` to
-``dec4_data[13]``: flat timing takes the mean clock arrival of every register
-of both levels as the output delay's reference, a partition register clocked
-49 ps after the strip register at FF, where the top's own repair times the
-port against the top's registers alone. The margin is thin and listed as a
-weakness.
+``dec4_data[13]``. Flat timing takes the register nearest the mean clock
+arrival of both levels as the output delay's reference, here a partition
+register clocked 49 ps after the strip register at FF, where the top's own
+repair times the port against the top's registers alone. The margin is thin
+and listed as a weakness.
 
 Left out or unmet
 -----------------
 
-- The functional ``scan_in`` budget of 555 ps is A0's, not scaled with the
-  period; the top's repair meets it.
+- The functional ``scan_in`` budget of 555 ps is A0's and not scaled with the
+  period. The top's repair meets it.
 - The IR estimate scales one figure by power and ignores where the current
-  moved; the sign-off run, not the estimate, judges the drop.
+  moved. The sign-off run, not the estimate, judges the drop, and the estimate
+  came after the top was routed.
+- SLVT is not confined to the loop cones (see Method), and a repair restricted
+  to failing paths was not tried.
+- Flat hold at FF is +0.5 ps, and the top's IR drop leaves 0.04 points to its
+  limit.
+- GS1's first stop at the tree and GT1's loop readings were read from their
+  stage logs, which the next runs of those stages replaced; only the make logs
+  of those runs are kept.
 - The figures that involve SRAM paths, SRAM power and IR drop rest on the
   kit's typical-only SRAM views, as in A0.

@@ -146,16 +146,18 @@ pins, macros, grid and clock-tree structure, with settings of its own
 one period line from which every clock-scaled budget derives (`make
 grade-constraints`). The diagnosis of release 1.1 at the new period, the method
 and the runs are in `runs/grade-1ghz.rst`. Release 1.1's layouts of both
-steppings are unchanged by the grade (RELEASE_DIGESTS).
+steppings are unchanged by the grade. A rebuild at 34d270c from an empty build
+gave RS3's twelve final DEF, netlist and SPEF files and its four GDS byte for
+byte (`runs/grade-1ghz.rst`).
 
 | Target | Limit | Grade | Runs | State |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition PASS; top, every check but levels, which needed the partition's record run | GP2, GT2S | partition met, top open until the release run |
+| sign-off verdict | SIGNOFF PASS | partition PASS, top SIGNOFF FAIL on the levels check alone, run before the partition's record run | GP2, GT2S | partition met, top open until the release run |
 | setup, partition / top, SS | 0 ps at 1.000 ns | +12.0 / +47.5 ps | GP2, GT2S | met |
 | hold, partition / top, FF | 0 ps | +8.0 / +6.1 ps | GP2, GT2S | met |
 | flat setup / hold across both levels | 0 ps | +14.4 / +0.5 ps | GC1 | met |
 | clock skew / insertion over both levels | 100 / 595 ps | 22.5 / 408.1 ps SS | GC1 | met |
-| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 230 / 178 / 16 ps | GC1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 230 / 178 / 16 ps SS, window 24 ps FF | GC1 | met |
 | worst `dp_clk_en` path into a partition's root clock gate | 0 ps | +275.1 ps SS | GC1 | met |
 | latency, symbol in to decisions out | 13 cycles | 12 cycles | GC1 | met |
 | throughput | 1000 vectors per 1000 cycles | 1000 | GT2S | met |
@@ -169,9 +171,11 @@ steppings are unchanged by the grade (RELEASE_DIGESTS).
 | no unknown control output after reset | none | none | GC1 | met |
 | hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | GC1 | met |
 
-Open for the grade: the top's IR drop leaves 0.04 points to its limit, and flat
-hold at FF 0.5 ps, on a decision output whose reference register in flat
-timing is a partition register (see `runs/grade-1ghz.rst`).
+Weaknesses of the grade are listed in `runs/grade-1ghz.rst`. The top's IR drop
+leaves 0.04 points to its limit. Flat hold at FF is +0.5 ps on
+`dec4_data[13]`, whose reference register in flat timing is a partition
+register. SLVT is chosen by slack, but the repair that takes it sizes all cells
+together, so SLVT is not confined to the loop cones.
 
 ## Building and testing
 
@@ -179,11 +183,13 @@ The test command is `make ci`, which CI runs through `.ci/run`: the model's
 self-checks, the testbench through sign-off's bench check, the mutant check,
 the coverage check, the partition flow through scan stitching with its stage checks, equivalence of
 that netlist with the RTL, sign-off's early checks of both levels, the
-floorplan check of both levels and the pending-row check (`make check-pending`,
-every row of the pending lists a tool row, its reason beginning with `tool:`;
-release 1.1 has no pending row).
+floorplan check of both levels, the same early and floorplan checks of the
+1 GHz grade, and the pending-row check (`make check-pending`, every row of the
+pending lists a tool row, its reason beginning with `tool:`; there is no
+pending row).
 
-`make` builds both steppings of both levels to GDS with their views; each
+`make` builds both steppings and the 1 GHz grade of both levels to GDS with
+their views; each
 stage keeps a checkpoint in `build/` and is redone only when the content of
 its inputs changes, and every layout stage runs on eight threads wherever it
 is built. `make eco-port eco-top` builds B0 from the routed A0 databases. The
@@ -193,12 +199,14 @@ project's own checks are `make flat` (flat timing across both levels),
 `make check-floorplan`, `make slvt-share`, `make latency`,
 `make idle-power` and `make hold-buffers-top-a0` (the A0 top's hold cells
 under 4% of its cell area). `make signoff` first runs `make check-pending` and
-stops if a pending row is not a tool row. It then builds both steppings to GDS
-with their views, applies the sign-off command's release bars to `vdfe_port`,
-`vdfe_top`, `vdfe_port_b0` and `vdfe_top_b0` one after another, and then runs
-every one of the project's own checks with `make check-handoff` and the B0
-proofs `make prove-port-b0 prove-top-b0`; it fails if any of them does.
-From a clean checkout it took 2 h 42 min at `THREADS=12` (RS3).
+stops if a pending row is not a tool row. It then builds both steppings and
+the grade to GDS with their views, applies the sign-off command's release bars
+to `vdfe_port`, `vdfe_top`, `vdfe_port_b0`, `vdfe_top_b0`, `vdfe_port_1ghz` and
+`vdfe_top_1ghz` one after another, and then runs every one of the project's own
+checks with `make check-handoff`, the B0 proofs `make prove-port-b0
+prove-top-b0` and the grade's `make grade-checks`; it fails if any of them
+does. For four configurations it took 2 h 42 min from a clean checkout at
+`THREADS=12` (RS3).
 
 The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
 constraints, scan shift, the reset check, SLVT share, latency and idle power on
@@ -206,10 +214,15 @@ the B0 netlists, hold-buffer area, moved-instance counts, the frozen
 macros and power grid. Their inputs are make variables, so that the same
 checks run on the A0 layouts (run B1).
 
-`make handoff` collects the views of both steppings for chip integration in
-`build/handoff/` (see `doc/integration.rst`), and `make check-handoff` times
-each level's hand-off views alone and holds them to the sign-off slack within
-2 ps (runs HO1 and RS3).
+The grade's own checks are `make grade-checks`: flat timing, scan shift, the
+reset check, the floorplan check of the placed grade, SLVT share, latency and
+idle power at the grade's clock, the top's hold cells, the top's IR feed points
+and the hand-off check, all on the grade's layouts (run GC1).
+
+`make handoff` collects the views of both steppings and the grade for chip
+integration in `build/handoff/` (see `doc/integration.rst`), and `make
+check-handoff` times each level's hand-off views alone and holds them to the
+sign-off slack within 2 ps (runs HO1, RS3 and GC1).
 
 | Folder | Contents |
 |---|---|
