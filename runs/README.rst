@@ -584,6 +584,16 @@ GT2S ran on the tree that was then committed as 34d270c.
      - 0
      - 4,284
      - `grade-1ghz.rst`_
+   * - GR1
+     - vdfe_port_1ghz, GS2's routed database
+     - trial of power recovery, same footprints, not adopted: SLVT 1,601 to 1,307
+     - +0.9
+     - 0
+     - +10.8
+     - \-
+     - \-
+     - \-
+     - `grade-1ghz.rst`_
    * - GC1
      - both grade levels, 34d270c, 823eb6e and 443b012
      - own checks of the grade (make grade-checks)

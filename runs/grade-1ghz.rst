@@ -126,7 +126,11 @@ and the layout's timing repair may use SLVT. Before detailed routing that
 repair sizes all cells together for slack and area, so SLVT also lands on
 paths that met (its own note says so), and 1,601 cells (5.8%) end SLVT. The
 SLVT cells are therefore not confined to the loop cones, and a repair of the
-failing paths alone was not tried. The order of the limits on SLVT is the
+failing paths alone was not tried. A trial of the repair's power recovery on
+GS2's routed partition (run GR1, cells kept to their footprint, all spare slack
+given to power) changed SLVT from 1,601 to 1,307 cells (4.8%) and setup from
++8.0 to +0.9 ps in the flow's timing, so most of the SLVT stands where the
+slack needs it. It was not adopted. The order of the limits on SLVT is the
 top's IR drop (about 17%), the 28% share, then quiet power.
 
 Constraints
@@ -421,8 +425,9 @@ Left out or unmet
 - The IR estimate scales one figure by power and ignores where the current
   moved. The sign-off run, not the estimate, judges the drop, and the estimate
   came after the top was routed.
-- SLVT is not confined to the loop cones (see Method), and a repair restricted
-  to failing paths was not tried.
+- SLVT is not confined to the loop cones (see Method). A repair restricted to
+  failing paths was not tried, and power recovery (GR1) gave 0.3 points of
+  SLVT for 7 ps of setup.
 - Flat hold at FF is +0.5 ps, and the top's IR drop leaves 0.04 points to its
   limit.
 - GS1's first stop at the tree and GT1's loop readings were read from their
