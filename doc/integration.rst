@@ -15,8 +15,12 @@ Sign-off
 --------
 
 Sign-off is the ``signoff`` command, and a level is signed off only by a
-SIGNOFF PASS. Release 1.1 is commit f1ee039: ``make signoff`` from a clean
-checkout of it (run RS3) rebuilt both steppings and ran the sign-off command
+SIGNOFF PASS. Release 1.2 is commit 443b012: ``make signoff`` from a clean
+checkout of it (run RS4) ran the sign-off command with the release bars on both
+steppings and on the 1 GHz grade, six configurations, and every one passed.
+The layouts of both steppings in it are byte for byte those of release 1.1,
+whose figures below stand for them. Release 1.1 is commit f1ee039: ``make
+signoff`` from a clean checkout of it (run RS3) rebuilt both steppings and ran the sign-off command
 with the release bars on all four configurations, and every one passed: the
 A0 partition (record SO4) and the B0 partition (record SB2), whose layouts are
 byte for byte release 1.0's, and the A0 and B0 tops (records ST5 and TB4),
@@ -84,9 +88,8 @@ placement, rows, channels, power grid and clock-tree structure
 (``runs/grade-1ghz.rst``). Its layout settings extend A0's, and its netlists
 and layouts are its own. Its configurations are ``vdfe_port_1ghz`` and
 ``vdfe_top_1ghz``, and ``make handoff`` puts its views in
-``build/handoff/1ghz/``, named as A0's. The partition is signed off (GP2). The
-top passed every check but the one that asks for the partition's passing run
-(GT2S), and its verdict under the release bars is that of the release run.
+``build/handoff/1ghz/``, named as A0's. Both levels are SIGNOFF PASS under
+the release bars (RS4, records GP2 and GT2S).
 
 .. list-table::
    :header-rows: 1

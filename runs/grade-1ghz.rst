@@ -313,8 +313,8 @@ failed its record check alone, since ``signoff.csv`` had no row for it yet.
 GT2S is the record run of ``vdfe_top_1ghz`` on GT2. Its other 28 checks passed,
 and its levels check failed because the partition's run then was GP1. GP2, the
 partition's record run on the same layout at commit 8cf9f83, is SIGNOFF PASS
-with 28 passed. The top's own verdict under the release bars is that of the
-release run.
+with 28 passed. Under the release bars both levels are SIGNOFF PASS in the
+release run RS4 (``release-rs4.rst``), the top's levels check among its 30.
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +325,8 @@ release run.
      - ``vdfe_top_1ghz``
      - A0, for comparison
    * - verdict
-     - PASS (GP2)
-     - all but levels passed (GT2S)
+     - PASS (GP2), release bars PASS (RS4)
+     - all but levels passed (GT2S), release bars PASS (RS4)
      - PASS (RS3)
    * - setup / hold
      - +12.0 / +8.0

@@ -21,22 +21,30 @@ format are in `doc/interface.rst`, the review of the plan is
 
 ## Status
 
-Release 1.1 is commit f1ee039. `make signoff` from a clean checkout of it (run
-RS3) rebuilt both steppings of both levels to GDS, ran the sign-off command
-with the release bars on all four configurations, one after another, and
-passed every own check. All four are SIGNOFF PASS and signed off. The
-partition's final layouts of both steppings are byte for byte those of release
-1.0. The commits after f1ee039 change documents alone.
+Release 1.2 is commit 443b012. `make signoff` from a clean checkout of it (run
+RS4) rebuilt both steppings and the 1 GHz grade of both levels to GDS, ran the
+sign-off command with the release bars on all six configurations, one after
+another, and passed every own check of A0, B0 and the grade. All six are
+SIGNOFF PASS and signed off. Release 1.1's final layouts of both steppings are
+byte for byte those of RS3 (`runs/release-rs4.rst`). The commits after 443b012
+change documents alone.
 
-| Configuration | Record run | Release run RS3 | Verdict |
+| Configuration | Record run | Release run RS4 | Verdict |
 |---|---|---|---|
 | `vdfe_port` (A0) | SO4 PASS | SIGNOFF PASS, release bars | signed off |
 | `vdfe_top` (A0) | ST5 PASS | SIGNOFF PASS, release bars | signed off |
 | `vdfe_port_b0` | SB2 PASS | SIGNOFF PASS, release bars | signed off |
 | `vdfe_top_b0` | TB4 PASS | SIGNOFF PASS, release bars | signed off |
+| `vdfe_port_1ghz` | GP2 PASS | SIGNOFF PASS, release bars | signed off |
+| `vdfe_top_1ghz` | GT2S, FAIL on the levels check alone | SIGNOFF PASS, release bars | signed off |
 
-What changed from release 1.0 (commit e121345, run RS2), each found from the
-paths (`runs/top-recovery.rst`):
+Release 1.2 adds the 1 GHz speed grade (section below, `runs/grade-1ghz.rst`).
+Its constraints and A0's derive every budget that scales with the clock from
+one period line, which leaves A0's constraints as read unchanged.
+
+Release 1.1 is commit f1ee039 (run RS3, `runs/release-rs3.rst`) and stays
+buildable from that commit. It changed these from release 1.0 (commit e121345, run RS2), each found from
+the paths (`runs/top-recovery.rst`):
 
 - The partition trunk has a repeater halfway up its spine and a buffer for each
   branch of its fork and of each row. Its worst clock pin falls from 85.9 ps
@@ -61,8 +69,8 @@ top SIGNOFF OPEN on the tool row that 1.1 removes.
 
 B0 is an ECO on the A0 databases (runs E1 for the partition and E3 for the
 top). The figures below are those of RS3's sign-off runs and own checks where
-RS3 gives them, and every figure names its run in `runs/`, whose records give
-the commands.
+RS3 gives them, which RS4 repeated on the same layouts, and every figure names
+its run in `runs/`, whose records give the commands.
 
 | Target | Limit | A0 | B0 | Runs | State |
 |---|---|---|---|---|---|
@@ -152,7 +160,7 @@ byte (`runs/grade-1ghz.rst`).
 
 | Target | Limit | Grade | Runs | State |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition PASS, top SIGNOFF FAIL on the levels check alone, run before the partition's record run | GP2, GT2S | partition met, top open until the release run |
+| sign-off verdict, release bars | SIGNOFF PASS | both levels PASS | RS4 (records GP2, GT2S) | met |
 | setup, partition / top, SS | 0 ps at 1.000 ns | +12.0 / +47.5 ps | GP2, GT2S | met |
 | hold, partition / top, FF | 0 ps | +8.0 / +6.1 ps | GP2, GT2S | met |
 | flat setup / hold across both levels | 0 ps | +14.4 / +0.5 ps | GC1 | met |
@@ -206,7 +214,7 @@ to `vdfe_port`, `vdfe_top`, `vdfe_port_b0`, `vdfe_top_b0`, `vdfe_port_1ghz` and
 checks with `make check-handoff`, the B0 proofs `make prove-port-b0
 prove-top-b0` and the grade's `make grade-checks`; it fails if any of them
 does. For four configurations it took 2 h 42 min from a clean checkout at
-`THREADS=12` (RS3).
+`THREADS=12` (RS3), and for six 4 h 5 min at `THREADS=14` (RS4).
 
 The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
 constraints, scan shift, the reset check, SLVT share, latency and idle power on
