@@ -20,7 +20,8 @@ checkout of it (run RS4) ran the sign-off command with the release bars on both
 steppings and on the 1 GHz grade, six configurations, and every one passed.
 The layouts of both steppings in it are byte for byte those of release 1.1,
 whose figures below stand for them. Release 1.1 is commit f1ee039: ``make
-signoff`` from a clean checkout of it (run RS3) rebuilt both steppings and ran the sign-off command
+signoff`` from a clean checkout of it (run RS3) rebuilt both steppings and ran
+the sign-off command
 with the release bars on all four configurations, and every one passed: the
 A0 partition (record SO4) and the B0 partition (record SB2), whose layouts are
 byte for byte release 1.0's, and the A0 and B0 tops (records ST5 and TB4),
@@ -247,7 +248,8 @@ Estimates
 ---------
 
 The kit's SRAMs have a typical timing view alone, so these figures of both
-steppings and of the 1 GHz grade are estimates: the setup and hold slack of every path that starts or
+steppings and of the 1 GHz grade are estimates: the setup and hold slack of
+every path that starts or
 ends at an SRAM pin, at every corner (the SRAMs carry twice the cells' derate
 for it), the power of the SRAMs (2 mW each as the limits state, 2.22 mW at
 1 GHz) and therefore

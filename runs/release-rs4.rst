@@ -18,7 +18,8 @@ pinned eight threads), ran the sign-off command with the release bars on
 ``vdfe_port``, ``vdfe_top``, ``vdfe_port_b0``, ``vdfe_top_b0``,
 ``vdfe_port_1ghz`` and ``vdfe_top_1ghz``, one after another at ``-j 14``, and
 then every own check of A0, B0 and the grade. It started at 04:33:30 and
-ended at 08:38:05 with status 0, 4 hours 4 minutes 35 seconds in all. The layout took 10.5 minutes, and the six sign-off runs 1 hour
+ended at 08:38:05 with status 0, 4 hours 4 minutes 35 seconds in all. The
+layout took 10.5 minutes, and the six sign-off runs 1 hour
 58 minutes (13, 24, 12, 27, 15 and 26 minutes). A dry run of CI (``make -k
 THREADS=2 ci`` in another fresh clone of 443b012, with an empty ``HOME``,
 40 minutes, no step failed) ran beside it in its first 45 minutes.

@@ -43,8 +43,8 @@ Its constraints and A0's derive every budget that scales with the clock from
 one period line, which leaves A0's constraints as read unchanged.
 
 Release 1.1 is commit f1ee039 (run RS3, `runs/release-rs3.rst`) and stays
-buildable from that commit. It changed these from release 1.0 (commit e121345, run RS2), each found from
-the paths (`runs/top-recovery.rst`):
+buildable from that commit. It changed these from release 1.0 (commit
+e121345, run RS2), each found from the paths (`runs/top-recovery.rst`):
 
 - The partition trunk has a repeater halfway up its spine and a buffer for each
   branch of its fork and of each row. Its worst clock pin falls from 85.9 ps
@@ -154,9 +154,7 @@ pins, macros, grid and clock-tree structure, with settings of its own
 one period line from which every clock-scaled budget derives (`make
 grade-constraints`). The diagnosis of release 1.1 at the new period, the method
 and the runs are in `runs/grade-1ghz.rst`. Release 1.1's layouts of both
-steppings are unchanged by the grade. A rebuild at 34d270c from an empty build
-gave RS3's twelve final DEF, netlist and SPEF files and its four GDS byte for
-byte (`runs/grade-1ghz.rst`).
+steppings are unchanged by the grade, byte for byte in the release run RS4.
 
 | Target | Limit | Grade | Runs | State |
 |---|---|---|---|---|
@@ -197,8 +195,7 @@ pending lists a tool row, its reason beginning with `tool:`; there is no
 pending row).
 
 `make` builds both steppings and the 1 GHz grade of both levels to GDS with
-their views; each
-stage keeps a checkpoint in `build/` and is redone only when the content of
+their views; each stage keeps a checkpoint in `build/` and is redone only when the content of
 its inputs changes, and every layout stage runs on eight threads wherever it
 is built. `make eco-port eco-top` builds B0 from the routed A0 databases. The
 project's own checks are `make flat` (flat timing across both levels),
