@@ -8,6 +8,7 @@ set stage_checks {
   route_detail {placement routed route_violations}
   finish {placement power_grid routed route_violations antennas clocked timed setup hold limits}
   eco {placement power_grid routed route_violations antennas clocked timed setup hold limits}
+  eco_logic {placement power_grid routed route_violations antennas clocked timed setup hold limits}
 }
 if {[dict exists $stage_checks $::env(FLOW_STAGE)]} {
   check_run [dict get $stage_checks $::env(FLOW_STAGE)]
@@ -21,8 +22,14 @@ if {[info exists ::env(LIBERTY_FAST)]} {
 
 # the router holds none of the density rules that the technology LEF gives M5 and the pad layer, and the kit's DRC
 # deck checks none either; the LEF has no antenna rules, so the antenna check runs but can find nothing
-if {$::env(FLOW_STAGE) in {route_detail finish eco}} {
+if {$::env(FLOW_STAGE) in {route_detail finish eco eco_logic}} {
   check_run -allow {DRT-9890 ANT-9700}
+}
+
+# a functional ECO joins new pins to nets that the start's parasitics describe; their wires are estimated until the
+# nets are routed and extracted again at the end of the stage
+if {$::env(FLOW_STAGE) eq "eco_logic"} {
+  check_run -allow STA-3192
 }
 
 # the partition's timing view drops the false paths to its scan outputs, which only the shift mode times
