@@ -313,8 +313,10 @@ Mean-squared-error monitor
 ``mse_mon`` visits the 32 pairs in turn. For each pair it sums the square of the
 residual, taken from the top output register, over 2^W valid vectors of the
 port, stores the sum shifted right by W, and moves to the next pair. Pairs of a
-quiet port are skipped. The register interface is in the interface reference,
-section Top address map.
+quiet port are skipped. From the B1 stepping on, the monitor also leaves a pair
+that has taken no valid vector for 256 cycles, without a result, so that a port
+which runs but sends no valid symbols no longer stops it. The register interface
+and the exact cycles are in the interface reference, section Top address map.
 
 Resets
 ------
@@ -576,6 +578,19 @@ partitions. The existing instances of a partition are its 29,128 standard cells
 in A0. An instance has moved when its origin, orientation or placement status
 differs from A0, whether or not it was also resized. The macros, the supply
 pins and every special wire of the power grid must equal those of A0.
+
+B1 stepping
+-----------
+
+B1 is B0 with one functional change, the monitor's timeout on a silent pair
+(section Mean-squared-error monitor). It is an ECO on the routed B0 top
+database. The partition is B0's and is not touched. The logic change is taken
+from the changed RTL, synthesized at the top's constraints, by copying the
+next-state logic of the registers whose function changed, and of the new
+timeout counter, into the database and removing the old logic that then drives
+nothing. Incremental placement, repair and routing follow. The ECO may add and
+resize cells and move at most 3% of the existing instances of the top, with the
+B0 constraints and limits. The new counter's flip-flops are not on a scan chain.
 
 Targets
 -------
