@@ -224,6 +224,40 @@ $(eval $(call eco_stage,$(TOP_B0),vdfe_top,$(TOP_B0_SDC) $(PORT_B0_VIEWS),$(KIT_
 $(eval $(call views,$(TOP_B0),vdfe_top,$(TOP_B0_SDC) $(PORT_B0_VIEWS),$(PORT_B0)/vdfe_port_tt.lib,$(PORT_B0)/vdfe_port_ff.lib))
 $(eval $(call gds,$(TOP_B0),$(PORT_B0)/final.gds))
 
+# B1 stepping
+# a functional ECO on the routed B0 top: the changed RTL is synthesized at the B0 constraints, the next-state logic
+# of the registers whose function changed is copied from that netlist into the B0 database, and the ECO stage places,
+# repairs and routes it; the partition is B0's
+$(TOP_B1)/%: DESIGN = vdfe_top
+$(TOP_B1)/%: RTL_FILES = $(B1_RTL)
+$(TOP_B1)/%: SDC = $(TOP_B0_SDC)
+$(TOP_B1)/%: SETTINGS = flow/vdfe_top.cfg.tcl
+$(TOP_B1)/%: LIBERTY = $(KIT_LIBERTY) $(PORT_B0)/vdfe_port_ss.lib
+$(TOP_B1)/%: LEF_FILES = $(KIT_LEF) $(PORT_B0)/vdfe_port.lef
+
+$(TOP_B1)/1_synth.hash: $(B1_RTL) tools/synth.tcl $(TOP_B0_SDC) $(PORT_B0)/vdfe_port.lef $(PORT_B0)/vdfe_port_ss.lib FORCE
+	$(call hash)
+$(TOP_B1)/1_synth.v: $(TOP_B1)/1_synth.hash
+	SYNTH_PARAMETERS= SYNTH_BLACKBOXES=vdfe_port SYNTH_STAGES=$(TOP_B1)/1_synth.stages \
+	SYNTH_CELLS=$(TOP_B1)/1_synth.cells SYNTH_NETLIST=$@ $(synthesize)
+
+$(TOP_B1)/patch.tcl: $(TOP_B1)/1_synth.v $(TOP_B0)/final.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --new $< --old $(TOP_B0)/final.v --top vdfe_top \
+	  $(foreach register,$(B1_REGISTERS),--register $(register)) \
+	  $(foreach library,$(KIT_LIBERTY) $(PORT_B0)/vdfe_port_ss.lib,--liberty $(library)) --out $@
+
+$(TOP_B1)/eco.hash: $(TOP_B0)/final.odb $(TOP_B0)/final.spef $(TOP_B1)/patch.tcl tools/stage.tcl flow/common.tcl \
+  flow/eco_logic.tcl flow/eco_vdfe_top_b1.cfg.tcl flow/vdfe_top.cfg.tcl $(TOP_B0_SDC) $(PORT_B0_VIEWS) FORCE
+	$(call hash)
+$(TOP_B1)/final.odb: $(TOP_B1)/eco.hash
+	ECO_PATCH=$(TOP_B1)/patch.tcl $(call layout,eco_logic,$(TOP_B0)/final.odb,$(TOP_B1)/final.def,$(TOP_B1)/final.v,$(TOP_B1)/eco)
+$(TOP_B1)/final.spef $(TOP_B1)/final.def $(TOP_B1)/final.v: $(TOP_B1)/final.odb ;
+$(TOP_B1)/final.odb: private LIBERTY_FAST = $(KIT_LIBERTY_FAST) $(PORT_B0)/vdfe_port_ff.lib
+$(eval $(call views,$(TOP_B1),vdfe_top,$(TOP_B0_SDC) $(PORT_B0_VIEWS),$(PORT_B0)/vdfe_port_tt.lib,$(PORT_B0)/vdfe_port_ff.lib))
+$(eval $(call gds,$(TOP_B1),$(PORT_B0)/final.gds))
+$(TOP_B1)/layout.png: $(TOP_B1)/final.gds scripts/gds2png.py
+	$(PYTHON) scripts/gds2png.py --gds $< --out $@
+
 # 1 GHz grade
 # synthesized at its own clock and laid out with its own settings, which take A0's as given and change what the
 # grade needs; the top places the grade's partition and reads its views
