@@ -85,8 +85,21 @@ $(eval $(call handoff_stepping,a0,build/vdfe_port,build/vdfe_top,constraints))
 $(eval $(call handoff_stepping,b0,build/vdfe_port_b0,build/vdfe_top_b0,build/b0/constraints))
 $(eval $(call handoff_stepping,1ghz,build/vdfe_port_1ghz,build/vdfe_top_1ghz,build/1ghz/constraints))
 
-handoff: handoff-a0 handoff-b0 handoff-1ghz
+# B1 changes the top alone and places B0's partition, whose views are handed off again with it. The partition's
+# hand-off check is B0's
+$(eval $(call handoff_level,build/vdfe_top_b1,vdfe_top,build/b0/constraints,build/vdfe_port_b0,b1))
 
-check-handoff: check-handoff-a0 check-handoff-b0
+handoff-b1: $(HANDOFF_FILES_b1) $(filter build/vdfe_port_b0/%,$(HANDOFF_FILES_b0))
+	rm -rf $(HANDOFF)/b1
+	$(call handoff_copy,b1,build/vdfe_port_b0,vdfe_port)
+	$(call handoff_copy,b1,build/vdfe_top_b1,vdfe_top)
+
+check-handoff-b1: check-handoff-b1-vdfe_top
+
+.PHONY: handoff-b1 check-handoff-b1
+
+handoff: handoff-a0 handoff-b0 handoff-1ghz handoff-b1
+
+check-handoff: check-handoff-a0 check-handoff-b0 check-handoff-b1
 
 .PHONY: handoff check-handoff

@@ -172,6 +172,20 @@ found = {register_name(name) for name in targets}
 if found != wanted:
     sys.exit("eco patch: no register in the new netlist for %s" % ", ".join(sorted(wanted - found)))
 
+# an input that the routed netlist buffers at its port is taken after that buffer, so that the port still meets
+# no logic
+def port_leaf(port):
+    loads = [(name, pin) for name, (master, pins) in old_cells.items() for pin, net in pins.items()
+             if net == port and direction(master, pin) != "output"]
+    if len(loads) == 1:
+        name, pin = loads[0]
+        master, pins = old_cells[name]
+        outputs = [output for output in pins if direction(master, output) == "output"]
+        if master.startswith("BUF") and len(outputs) == 1:
+            return ("pin", name, outputs[0])
+    return ("port", port)
+
+
 # cones
 cone = []
 seen = set()
@@ -191,7 +205,7 @@ while stack:
     if cell is None:
         if net not in old_inputs:
             sys.exit("eco patch: input %s is not a port of the old netlist" % net)
-        leaves[net] = ("port", net)
+        leaves[net] = port_leaf(net)
         continue
     master, pins = new_cells[cell]
     if is_register(master):
