@@ -15,8 +15,18 @@ parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget 
 parser.add_argument("liberty", nargs="+")
 arguments = parser.parse_args()
 
-# the netlist copy loses the removed output, which becomes an inner wire
 text = open(arguments.netlist).read()
+
+# fill, decap and tap cells of a placed netlist have no Liberty view and no pins, so the copy leaves them out
+physical = re.compile(r"^\s*(?:FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\s*\)\s*;\n", re.M)
+text, physical_count = physical.subn("", text)
+connected = re.search(r"^\s*(?:FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\s*\.", text, re.M)
+if connected is not None:
+    raise SystemExit("%s has a connected physical cell: %s" % (arguments.netlist, connected.group(0).strip()))
+if physical_count:
+    print("%s: %d fill, decap and tap cells left out" % (arguments.netlist, physical_count))
+
+# the netlist copy loses the removed output, which becomes an inner wire
 header = re.search(r"module %s\s*\((.*?)\);" % re.escape(arguments.design), text, re.S)
 if header is None:
     raise SystemExit("no module %s in %s" % (arguments.design, arguments.netlist))

@@ -35,3 +35,16 @@ define prove_netlists
 	  $(foreach clock,$(4),--clock $(clock)) --threads $(THREADS) $(LIBERTY)
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 endef
+
+# points of a passed proof, from its report: outputs, box pins and the pins of registers and clock gates, the
+# registers of the netlist and the wall time in eqcheck; the line is kept beside the report
+prove_points_line = if .verdict != "EQUIVALENT" or .exit_code != 0 or .comparison.compare_points_compared == null \
+  then error("no pass in the report") else "\(.verdict): \(.comparison.compare_points_compared) points proved " + \
+  "(\(.counted.outputs_compared) outputs, \(.counted.box_pins_compared) box pins, " + \
+  "\(.designs[0].compare_points.sequential_inputs) register and clock gate pins), " + \
+  "\(.counted.stores[1]) registers in the netlist, \(.resources.wall_s | floor) s in eqcheck" end
+
+define prove_points
+	jq -r '$(prove_points_line)' $(1)/report.json > $(1)/points
+	cat $(1)/points
+endef
