@@ -85,7 +85,7 @@ $(PORT)/1_synth.v: $(PORT)/1_synth.hash
 # both steppings of both levels to GDS with their views
 .DEFAULT_GOAL := all
 all: gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0 gds-port-1ghz \
-  views-port-1ghz gds-top-1ghz views-top-1ghz
+  views-port-1ghz gds-top-1ghz views-top-1ghz gds-top-b1 views-top-b1
 
 # layout stages
 define stages
@@ -344,7 +344,7 @@ views-top-b0: $(TOP_B0_VIEWS)
 gds-top-b0: $(TOP_B0)/final.gds
 prove-port: $(PORT)/proof.pass
 ci: model bench mutants coverage gpl-port prove-port early-port early-top check-floorplan early-port-1ghz early-top-1ghz \
-  check-floorplan-1ghz check-pending
+  check-floorplan-1ghz bench-b1 check-pending
 
 # every row of the pending lists must be a tool row, so that no open design item stands as the sign-off command's
 # fault; make signoff checks this before its first run
@@ -353,16 +353,17 @@ PENDING_LISTS ?= signoff/pending tb/pending
 check-pending:
 	$(PYTHON) scripts/check_pending.py $(PENDING_LISTS)
 
-# both steppings and the 1 GHz grade of every level to GDS, the sign-off command's release bars on each, then the
-# project's own checks of each; outside CI
+# the steppings A0, B0 and B1 and the 1 GHz grade of every level to GDS, the sign-off command's release bars on each,
+# then the project's own checks of each; outside CI
 signoff: check-pending gds-port views-port gds-top views-top gds-port-b0 views-port-b0 gds-top-b0 views-top-b0 \
-  gds-port-1ghz views-port-1ghz gds-top-1ghz views-top-1ghz check-power-sources
+  gds-port-1ghz views-port-1ghz gds-top-1ghz views-top-1ghz b1-sources gds-top-b1 views-top-b1 check-power-sources
 	status=0; \
-	  for config in vdfe_port vdfe_top vdfe_port_b0 vdfe_top_b0 vdfe_port_1ghz vdfe_top_1ghz; do \
+	  for config in vdfe_port vdfe_top vdfe_port_b0 vdfe_top_b0 vdfe_port_1ghz vdfe_top_1ghz vdfe_top_b1; do \
 	    signoff run signoff/$$config.toml --release -j $(THREADS) || status=1; \
 	  done; \
 	  $(MAKE) -k flat scan-shift-port scan-shift-top xcheck-port xcheck-top check-floorplan slvt-share latency \
-	    idle-power hold-buffers-top-a0 check-handoff b0-checks prove-port-b0 prove-top-b0 grade-checks || status=1; \
+	    idle-power hold-buffers-top-a0 check-handoff b0-checks prove-port-b0 prove-top-b0 grade-checks b1-checks \
+	    prove-top-b1 prove-top-b1-others mutants-b1 || status=1; \
 	  test $$status -eq 0
 
 .PHONY: synth-port-1ghz place-port-1ghz route-port-1ghz gds-port-1ghz views-port-1ghz synth-top-1ghz place-top-1ghz \
