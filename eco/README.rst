@@ -56,7 +56,13 @@ that the other outcome would read differently.
        its 253rd cycle on the pair, which keeps the monitor on it
        (``MSE[1]`` = 0x8000047D). After another restart the first vector
        leaves in the 254th cycle: ``MSE[1]`` keeps its value and pair 2
-       takes the vectors from the cycle after the timeout. Last, three
+       takes the vectors from the cycle after the timeout. After a third
+       restart port 0 falls silent with eight vectors added to pair 1 and
+       sends again from the 254th cycle after the last of them. The timeout
+       drops the partial sum, so ``MSE[1]`` keeps 0x8000047D, pair 2 reads
+       the window that starts in the cycle after the timeout (0x80000544)
+       and pair 3 the window after it (0x80000510). A sum carried into
+       pair 2 would read differently. Last, three
        ``MSE_CTRL`` writes take effect in the cycle of pair 18's timeout,
        one cycle before it and one after it; each restarts the monitor at
        pair 0 with the new window, and pairs 18 and 19 keep their results.

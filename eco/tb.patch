@@ -16,7 +16,7 @@
      out_total[p]++;
      if (track_latency[p]) begin
        if (flight_head[p] == flight_tail[p]) begin
-@@ -2251,6 +2253,583 @@
+@@ -2251,6 +2253,616 @@
      finish_ports();
    endtask
  
@@ -132,6 +132,17 @@
 +      sum += residual * residual;
 +    end
 +    return {8'h80, 24'(sum >> window_log2)};
++  endfunction
++
++  function automatic longint window_sum(input int p, input int q, input int first, input int count);
++    longint sum;
++    int residual;
++    sum = 0;
++    for (int n = 0; n < count; n++) begin
++      residual = $signed(out_log[p][(first + n) % LOG_DEPTH][16 + 12 * q +: 12]);
++      sum += residual * residual;
++    end
++    return sum;
 +  endfunction
 +
 +  function automatic int vector_index(input int p, input int cycle);
@@ -302,6 +313,7 @@
 +    int predicted;
 +    int window_log2;
 +    int timeout_cycle;
++    longint dropped;
 +    bit met;
 +    logic [31:0] kept [32];
 +    logic [31:0] other;
@@ -369,6 +381,27 @@
 +    if (mse_expect[1] !== kept[1] || mse_expect[2] !== window_result(0, 2, base + 19, 4) || other === kept[1] || window_result(0, 2, base + 35, 4) === mse_expect[2])
 +      fail("the bench's vectors cannot tell a timeout from a vector taken in the 257th cycle on a pair");
 +    compare_mse("a first vector in the 254th cycle on pair 1");
++
++    // port 0 falls silent with half of pair 1's window added, so the timeout drops a partial sum, and it then sends
++    // again from the 254th cycle after the last vector added
++    kept = mse_expect;
++    restart_held(32'h0000_0104, entry);
++    base = out_total[0];
++    first = dsp_cycle + LATENCY + 2;
++    send_run(0, first, 16);
++    on_pair = first + 15 + 4;
++    send_run(0, on_pair + 20, 8);
++    timeout_cycle = on_pair + 20 + 7 + 3 + 256;
++    send_run(0, timeout_cycle - 2, 38);
++    wait_dsp(LATENCY + 8);
++    model_monitor(entry, 4, dsp_cycle);
++    if (mse_expect[1] !== kept[1] || mse_expect[2] !== window_result(0, 2, base + 27, 4) || mse_expect[3] !== window_result(0, 3, base + 46, 4))
++      fail("the bench's model does not drop the partial sum of pair 1");
++    dropped = window_sum(0, 1, base + 16, 8);
++    if (mse_expect[2] === {8'h80, 24'((dropped + window_sum(0, 2, base + 27, 16)) >> 4)} || mse_expect[2] === {8'h80, 24'((dropped + window_sum(0, 2, base + 27, 8)) >> 4)})
++      fail("the bench's vectors cannot tell a dropped partial sum from one carried into pair 2");
++    $display("pair 1 timed out with 8 vectors added: MSE[1] %08h kept, MSE[2] %08h, MSE[3] %08h expected", mse_expect[1], mse_expect[2], mse_expect[3]);
++    compare_mse("a timeout with half a window added to pair 1");
 +
 +    // MSE_CTRL writes that meet the timeout of a silent pair. Port 0 sends in every cycle, so MSE[0] tells the
 +    // cycle of each restart. The phase of mgmt_clk to dsp_clk repeats every 1111 management cycles (4000 DSP
@@ -600,7 +633,7 @@
  
    initial begin
      for (int p = 0; p < PORTS; p++) begin
-@@ -2268,7 +2847,7 @@
+@@ -2268,7 +2880,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      check_codes();
@@ -609,7 +642,7 @@
        fail($sformatf("unknown run %s", test_name));
        end_run();
      end
-@@ -2364,5 +2943,23 @@
+@@ -2364,5 +2976,23 @@
        end_run();
      end
    end

@@ -70,7 +70,8 @@ def run(folder, plusargs):
                                     timeout=arguments.timeout).returncode
         except subprocess.TimeoutExpired:
             return "hung", log_path
-    lines = open(log_path, errors="replace").read().splitlines()
+    # the simulator's own report lines follow the bench's last line
+    lines = [line for line in open(log_path, errors="replace").read().splitlines() if not line.startswith("- ")]
     passed = status == 0 and lines and lines[-1].strip() == "BENCH PASS" and \
         not any("BENCH FAIL" in line for line in lines)
     return ("passed" if passed else "failed"), log_path
