@@ -110,3 +110,22 @@ vdfe_top_b0,setup_slack_ns,0.104492
 vdfe_top_b0,synth_cells,11653
 vdfe_top_b0,timed_endpoints,15527
 vdfe_top_b0,wire_length_um,388554
+vdfe_top_b1,bench_full_end_ns,30660
+vdfe_top_b1,bench_full_start_ns,30215
+vdfe_top_b1,bench_latency_cycles,12
+vdfe_top_b1,bench_quiet_end_ns,32642
+vdfe_top_b1,bench_quiet_start_ns,32197
+vdfe_top_b1,bench_symbols_per_kcycle,1000
+vdfe_top_b1,cell_area_um2,3279.96
+vdfe_top_b1,core_area_um2,113350
+vdfe_top_b1,die_area_um2,114810
+vdfe_top_b1,excepted_endpoints,400
+vdfe_top_b1,exceptions,16
+vdfe_top_b1,hold_slack_ns,0.007313
+vdfe_top_b1,max_delays_ns,1.111
+vdfe_top_b1,period_ns,1.111
+vdfe_top_b1,power_mw,153.616
+vdfe_top_b1,setup_slack_ns,0.104294
+vdfe_top_b1,synth_cells,11650
+vdfe_top_b1,timed_endpoints,15544
+vdfe_top_b1,wire_length_um,389987
