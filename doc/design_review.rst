@@ -9,7 +9,14 @@ revised plan was reviewed again in the same way, which gave cases C1 to C5. The
 plan was fixed as stated below, and the specification describes the fixed
 design. The plan of the 1 GHz grade was read against its budgets by one
 further reviewer who got only the requirements and the plan, which gave
-findings G1 to G4.
+findings G1 to G4. The B1 change, the monitor's timeout, was reviewed by one
+reviewer who got only the specification's monitor section and the RTL patch,
+which gave findings M1 to M3. The reviewer found no fault in the patch's
+logic; it worked, among others, the silent pair, a vector in the timeout's
+cycle and one cycle later, each cause of a pair change, the wrap from pair 31,
+the split sum's carry at a timeout and an ``MSE_CTRL`` write in the timeout's
+cycle, and noted that the patch alone does not show the pipeline behind the
+specification's c + 3.
 
 The last column names the testbench run (a plusarg of the top-level testbench)
 or the run that covers each row; the runs are recorded in the run table of
@@ -208,3 +215,34 @@ or the run that covers each row; the runs are recorded in the run table of
        ``dp_clk_en`` path into a partition's root clock gate +275.1 ps at SS,
        the window 15.6 ps at SS and 24.0 ps at FF, and flat hold +0.5 ps at FF
        on ``dec4_data[13]``
+   * - M1
+     - The specification said that no cycles are counted while the port is
+       quiet, which reads as a count that pauses and resumes. The monitor on
+       pair 9 with 100 cycles counted leaves it at once when port 2 goes
+       quiet, and the count starts at 0 on pair 12 and again on pair 9's next
+       visit, so a test written from the sentence would expect a timeout 156
+       cycles after the wake.
+     - minor
+     - The interface reference now says that a quiet port's pair is left at
+       once and the count starts at 0 on the next pair, and that the count
+       holds while enable is 0.
+     - ``registers`` (quiet port 6 skipped, its results kept) and
+       ``silent_port`` (exact timing of every pair)
+   * - M2
+     - A vector that leaves the top in the 254th cycle on a pair was said to
+       be dropped with the sum, but it was never in the sum, and it is not
+       added to pair i + 1 either, even when that pair belongs to the same
+       port, because it carries the old pair's tag.
+     - minor
+     - The interface reference now says that such a vector is added to no
+       sum and that the sum is dropped.
+     - ``silent_port`` (first vector in the 254th cycle: ``MSE[1]`` keeps its
+       value and pair 2 takes the vectors from the cycle after the timeout)
+   * - M3
+     - ``TOP_ID`` reads 0xD7 in every stepping, so software cannot tell B1's
+       monitor from B0's by a register.
+     - minor
+     - None in the block: the change is the monitor's alone, and the
+       integration notes state that software must know the stepping from the
+       chip's own revision.
+     - none (documented in the integration notes, section Steppings)

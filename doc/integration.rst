@@ -2,14 +2,16 @@ Integration notes
 =================
 
 The block is delivered as the routed ``vdfe_top`` with its eight ``vdfe_port``
-partitions, in two steppings. A0 is the block as built. B0 is an ECO on each
+partitions, in three steppings. A0 is the block as built. B0 is an ECO on each
 routed A0 database for an extended-temperature qualification, with 10 ps of
 hold uncertainty and a 75 ps transition limit on data nets; the clock trees,
-frozen with A0's layout, keep A0's 100 ps in both steppings. ``make handoff``
-collects the views of both levels and both steppings, A0 in
-``build/handoff/a0/`` and B0 in ``build/handoff/b0/``, each with a folder per
-level, and those of the 1 GHz speed grade in ``build/handoff/1ghz/``. Every
-figure below names the run in ``runs/`` that measured it.
+frozen with A0's layout, keep A0's 100 ps in both steppings. B1 is B0 with one
+functional change in the top, made as an ECO on the routed B0 top (section
+Steppings). ``make handoff`` collects the views of every level and stepping,
+A0 in ``build/handoff/a0/``, B0 in ``build/handoff/b0/`` and B1 in
+``build/handoff/b1/``, each with a folder per level, and those of the 1 GHz
+speed grade in ``build/handoff/1ghz/``. Every figure below names the run in
+``runs/`` that measured it.
 
 Sign-off
 --------
@@ -30,7 +32,9 @@ whose clock trunk and hold cells were rebuilt at their causes
 buildable from that commit; it signed off three configurations and left the B0
 top SIGNOFF OPEN on a tool row that release 1.1 no longer needs. DRC and LVS
 are judged by the sign-off command on the windows of the die that it draws in
-each run, and passed in every whole run of every level.
+each run, and passed in every whole run of every level. The B1 top passed its
+own whole sign-off runs (record FS1, and FS2 under the release bars) and every
+own check of the B0 top (FC1), but no release run has yet covered it.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +168,18 @@ no existing cell moved (run E1). At the top, the ECO adds 1,381 hold buffers
 and resizes 237 cells, and no existing cell moves (run E3). Each B0
 netlist is proved equal to the A0 netlist of its level, scan paths included
 (runs EQ1 and E3).
+
+B1 changes the monitor alone. The chip sees one difference: a pair whose port
+runs but sends no valid symbols is left after 256 ``dsp_clk`` cycles, and its
+``MSE[i]`` keeps its old value, where A0 and B0 wait on it and stop the
+monitor for all 32 pairs (interface reference, section Top address map).
+Software that reads ``MSE`` while a port is silent gets the other pairs'
+results updated in B1. ``TOP_ID`` is 0xD7 in every stepping, so software must
+know the stepping from the chip's own revision. The pins, the LEF and the
+partition (B0's, its views handed off again in ``build/handoff/b1/``) are
+unchanged, and the top's timing views differ from B0's by the ECO's few
+hundred cells. The ECO added 431 cells to the B0 top, removed 187 and moved
+none (run F2); its sign-off timing equals B0's within 0.2 ps (record FS1).
 
 Hold cells of the top. The flow keeps the platform's dont-use list, which
 leaves every cell of fractional drive strength (the names with ``xp``) out of

@@ -707,22 +707,23 @@ that port goes quiet, so that ``MSE[i]`` keeps its old value. A write to
 the new settings. While enable is 0 the monitor stops and the results keep
 their values.
 
-A valid vector of port P that leaves the top in cycle c (``decP_valid`` high)
-is added to the sum of pair i in cycle c + 3, if the monitor is on pair i in
-both cycles. The monitor comes to pair i + 1 in the cycle after it adds the last
-vector of pair i, and to pair 0 in the cycle after a restart. In the A0 and B0
-steppings it waits on a pair whose port is running but sends no valid symbols,
-so one such port stops the monitor for all 32 pairs. From the B1 stepping on it
-leaves such a pair. When 256 consecutive cycles on pair i pass without a vector
-added, counted from the first cycle on the pair or from the cycle after the last
-vector added, the monitor drops the sum in progress and is on pair i + 1 (pair 0
-after pair 31) in the next cycle. ``MSE[i]`` keeps its old value, as for a quiet
-port. A vector added in the 256th cycle is taken, the sum goes on and the count
-starts again. A vector that leaves the top in the 253rd cycle on the pair, with
-none added before it, therefore keeps the monitor on it. One that leaves a
-cycle later is added to no sum, not even when pair i + 1 belongs to the same
-port, and the sum is dropped. The pair of a quiet port is left at once, and
-the count starts at 0 on the next pair. While enable is 0 the count holds.
+A valid vector of port P that leaves the top in cycle c (``decP_valid`` high) is
+added to the sum of pair i in cycle c + 3, if the monitor is on pair i in both
+cycles. The monitor comes to pair i + 1 in the cycle after it adds the last
+vector of pair i, and to pair 0 in the cycle after a restart. After a DSP reset
+it starts at pair 0 with the reset window. In the A0 and B0 steppings it waits
+on a pair whose port is running but sends no valid symbols, so one such port
+stops the monitor for all 32 pairs. From the B1 stepping on it leaves such a
+pair. When 256 consecutive cycles on pair i pass without a vector added, counted
+from the first cycle on the pair or from the cycle after the last vector added,
+the monitor drops the sum in progress and is on pair i + 1 (pair 0 after pair
+31) in the next cycle. ``MSE[i]`` keeps its old value, as for a quiet port. A
+vector added in the 256th cycle is taken, the sum goes on and the count starts
+again. A vector that leaves the top in the 253rd cycle on the pair, with none
+added before it, therefore keeps the monitor on it. One that leaves a cycle
+later is added to no sum, not even when pair i + 1 belongs to the same port, and
+the sum is dropped. The pair of a quiet port is left at once, and the count
+starts at 0 on the next pair. While enable is 0 the count holds.
 
 Feedback set layout
 -------------------

@@ -10,7 +10,8 @@ capture SRAM. The top, `vdfe_top`, adds the in-band configuration packet engine
 on the management clock, the bus retiming, low-power-idle sequencing and a
 mean-squared-error monitor. The block is hardened as one partition placed eight
 times under the top: about 258,000 cells and 16 SRAMs. A 1 GHz speed grade of
-the same RTL is built at its own clock on the same floorplan.
+the same RTL is built at its own clock on the same floorplan, and stepping B1
+adds a timeout to the monitor as a functional ECO of the routed B0 top.
 
 <img src="runs/vdfe_top.png" width="360" alt="vdfe_top layout">
 
@@ -37,6 +38,13 @@ change documents alone.
 | `vdfe_top_b0` | TB4 PASS | SIGNOFF PASS, release bars | signed off |
 | `vdfe_port_1ghz` | GP2 PASS | SIGNOFF PASS, release bars | signed off |
 | `vdfe_top_1ghz` | GT2S, FAIL on the levels check alone | SIGNOFF PASS, release bars | signed off |
+| `vdfe_top_b1` | FS1 PASS | not in a release run yet; FS2 under the release bars | see below |
+
+Stepping B1 (section below, `runs/b1-eco.rst`) is signed off as a
+configuration of its own, record FS1 and FS2 under the release bars, and every
+own check of the B0 top passed on it (FC1). Release 1.3, one `make signoff`
+over all seven configurations from a clean checkout, has not been run, so B1
+is not yet in a release. The B1 figures below come from commit 3e7a089.
 
 Release 1.2 adds the 1 GHz speed grade (section below, `runs/grade-1ghz.rst`).
 Its constraints and A0's derive every budget that scales with the clock from
@@ -105,6 +113,9 @@ seeded DRC draws of the partition, all passed.
 
 What is open:
 
+- Release 1.3: `make signoff` over all seven configurations, B1 among them,
+  from a clean checkout has not been run. B1 has passed its sign-off runs and
+  own checks on their own (FS1, FC1).
 - Figures that involve the SRAM paths, SRAM power and IR drop rest on the
   kit's typical-only SRAM views and are estimates (see `doc/integration.rst`).
 - The trunk's 45 ps aim is missed by 2.1 ps at one pin, `u_port7/dsp_clk`,
@@ -183,6 +194,43 @@ leaves 0.04 points to its limit. Flat hold at FF is +0.5 ps on
 register. SLVT is chosen by slack, but the repair that takes it sizes all cells
 together, so SLVT is not confined to the loop cones.
 
+## Stepping B1
+
+B1 is B0 with one functional change: the monitor leaves a pair whose port runs
+but sends no valid vectors after 256 cycles, and keeps that pair's `MSE[i]`,
+where A0 and B0 wait on it for good (interface reference, section Top address
+map). The RTL and testbench changes are patches in `eco/`, applied to copies in
+`build/b1/`. The ECO (`make eco-top-b1`, `flow/eco_logic.tcl`) copies the
+next-state logic of the changed registers and of the new counter from the
+synthesized patched RTL into the routed B0 top, removes the old logic that
+then drives nothing, and places, repairs and routes incrementally. The
+partition is B0's.
+
+| Target | Limit | B0 | B1 | Runs | State |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS, 30 checks | FS1 | met |
+| setup / hold, top | 0 ps | +104.5 / +7.3 ps | +104.3 / +7.3 ps | FS1 | met |
+| flat setup / hold across both levels | 0 ps | +37.6 / +4.8 ps | +37.6 / +4.7 ps | FC1 | met |
+| clock skew / insertion over both levels | 100 / 595 ps | 19.8 / 382.8 ps | 24.3 / 387.3 ps | FC1 | met |
+| moved instances of the top against B0 | 3% | | 0 of 23,417 (431 added, 187 removed) | F2, FC1 | met |
+| hold cells over the top's cell area | 8% | 6.62% | 6.57% | FC1 | met |
+| latency / throughput | 13 cycles / 1000 | 12 / 1000 | 12 / 1000 | FC1 | met |
+| quiet over full-load power | 15% | 3.46% | 3.47% | FC1 | met |
+| SLVT share | 28% | 1.56% | 1.56% | FC1 | met |
+| static IR drop, top | 1.6% | 1.40% | 1.40% | FS1 | met |
+| ECO netlist equal to the patched RTL | proved | | 1,442 points | FC1 | met |
+| the rest of the top equal to B0 | proved | | 14,194 points | FC1 | met |
+| mutants of the change killed | every one | | 5 of 5 | FM2 | met |
+| scan shift, reset check, frozen macros and grid | pass | pass | pass | FC1 | met |
+| release run over seven configurations | SIGNOFF PASS | | not run | | open |
+
+Weaknesses of B1 are listed in `runs/b1-eco.rst`: the proof against the RTL
+leaves the registers free and could not locate a fault planted in the copied
+logic (the target still failed), the counter's eight flip-flops are off the
+scan chains, and the flip-flops on one clock leaf net add 4.5 ps of skew.
+`make b1-checks` runs the own checks, `make prove-top-b1 prove-top-b1-others`
+the proofs and `make mutants-b1` the mutants of the change.
+
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`: the model's
@@ -190,7 +238,8 @@ self-checks, the testbench through sign-off's bench check, the mutant check,
 the coverage check, the partition flow through scan stitching with its stage checks, equivalence of
 that netlist with the RTL, sign-off's early checks of both levels, the
 floorplan check of both levels, the same early and floorplan checks of the
-1 GHz grade, and the pending-row check (`make check-pending`, every row of the
+1 GHz grade, the B1 testbench through sign-off's bench check, and the
+pending-row check (`make check-pending`, every row of the
 pending lists a tool row, its reason beginning with `tool:`; there is no
 pending row).
 
@@ -206,11 +255,11 @@ project's own checks are `make flat` (flat timing across both levels),
 under 4% of its cell area). `make signoff` first runs `make check-pending` and
 stops if a pending row is not a tool row. It then builds both steppings and
 the grade to GDS with their views, applies the sign-off command's release bars
-to `vdfe_port`, `vdfe_top`, `vdfe_port_b0`, `vdfe_top_b0`, `vdfe_port_1ghz` and
-`vdfe_top_1ghz` one after another, and then runs every one of the project's own
-checks with `make check-handoff`, the B0 proofs `make prove-port-b0
-prove-top-b0` and the grade's `make grade-checks`; it fails if any of them
-does. For four configurations it took 2 h 42 min from a clean checkout at
+to `vdfe_port`, `vdfe_top`, `vdfe_port_b0`, `vdfe_top_b0`, `vdfe_port_1ghz`,
+`vdfe_top_1ghz` and `vdfe_top_b1` one after another, and then runs every one of
+the project's own checks with `make check-handoff`, the B0 proofs `make
+prove-port-b0 prove-top-b0`, the grade's `make grade-checks` and B1's checks,
+proofs and mutants; it fails if any of them does. For four configurations it took 2 h 42 min from a clean checkout at
 `THREADS=12` (RS3), and for six 4 h 5 min at `THREADS=14` (RS4).
 
 The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
@@ -239,6 +288,7 @@ sign-off slack within 2 ps (runs HO1, RS3 and GC1).
 | `flow/` | layout scripts and settings by level |
 | `signoff/` | sign-off configurations and locked limits |
 | `scripts/` | own checks, GDS merge and pictures |
+| `eco/` | patches of the ECO steppings and the mutants of the B1 change |
 | `tools/` | everything that names a particular tool |
 | `doc/` | specification, interface, review, integration notes |
 | `runs/` | run table, run records and layout pictures |
