@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Write copies of two netlists of one design with named registers cut.
-
-In both copies the data pin of each named register that both netlists hold is
-driven from a new input of the same name, and the logic that then drives
-nothing is removed. Logic that drove nothing before the cut stays as it was.
-"""
 import argparse
 import collections
 import gzip
@@ -12,7 +6,10 @@ import os
 import re
 import sys
 
-parser = argparse.ArgumentParser()
+# logic that drove nothing before the cut stays as it was
+parser = argparse.ArgumentParser(description="copies of two netlists of one design in which the data pin of each "
+                                 "named register that both hold comes from a new input of the same name, and the "
+                                 "logic that then drives nothing is removed")
 parser.add_argument("--old", required=True, help="netlist before the change")
 parser.add_argument("--new", required=True, help="netlist after the change")
 parser.add_argument("--top", required=True)
