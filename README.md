@@ -152,8 +152,8 @@ report, a review finding or a failing test, given in its commit message.
 The project needs the `signoff` command, which is its sign-off: only a
 SIGNOFF PASS at every level signs the block off. Synthesis, layout, simulation
 and equivalence run in the tools named in `tools/README.rst`, with the versions
-used. OpenROAD, KLayout, Verilator, Python 3, make, jq and ImageMagick serve the
-pictures, the GDS merge and the scripts. The ASAP7 platform is read from
+used. OpenROAD, KLayout, Verilator, Python 3, make, jq, patch and ImageMagick
+serve the pictures, the GDS merge, the ECO patches and the scripts. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
 ## 1 GHz grade
