@@ -644,6 +644,16 @@ GT2S ran on the tree that was then committed as 34d270c.
      - 0
      - 3,280.0
      - `b1-eco.rst`_
+   * - FS2
+     - vdfe_top_b1, 320b8bf
+     - whole sign-off run with the release bars, SIGNOFF PASS, record check passed
+     - +104.3
+     - 0
+     - +7.3
+     - \-
+     - 0
+     - 3,280.0
+     - `b1-eco.rst`_
    * - FC1
      - vdfe_top_b1, 3e7a089
      - own checks of B1 (make b1-checks), all passed

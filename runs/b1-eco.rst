@@ -80,8 +80,18 @@ order, outline) and reports 431 cells added, 187 removed, none resized or
 moved and 897 nets rerouted; its clock-tree item allows the eight new sinks.
 Equivalence is proved against the netlist of the patched RTL, and the rtl
 check against the patched RTL. FS1's bench was the one before the step that
-killed the last mutant (below); FS2 ran with the final bench under the release
-bars.
+killed the last mutant (below). FS2, ``--release`` on the same layout with the
+final bench, passed as well, its record check within 2% of FS1's figures on
+all 21 items:
+
+.. code-block:: text
+
+   SIGNOFF PASS vdfe_top_b1: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  record       21 of 21 items passed, 0 s
+
+The hand-off views of B1 (``make handoff-b1``, the B1 top with B0's partition
+in ``build/handoff/b1/``) give FS2's slack within 0.013 ps when timed alone
+(``make check-handoff-b1``, 8 items passed).
 
 .. list-table::
    :header-rows: 1
