@@ -208,7 +208,7 @@ partition is B0's.
 
 | Target | Limit | B0 | B1 | Runs | State |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS, 30 checks | FS1 | met |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS, 30 checks; 31 under the release bars | FS1, FS2 | met |
 | setup / hold, top | 0 ps | +104.5 / +7.3 ps | +104.3 / +7.3 ps | FS1 | met |
 | flat setup / hold across both levels | 0 ps | +37.6 / +4.8 ps | +37.6 / +4.7 ps | FC1 | met |
 | clock skew / insertion over both levels | 100 / 595 ps | 19.8 / 382.8 ps | 24.3 / 387.3 ps | FC1 | met |
@@ -222,6 +222,7 @@ partition is B0's.
 | the rest of the top equal to B0 | proved | | 14,194 points | FC1 | met |
 | mutants of the change killed | every one | | 5 of 5 | FM2 | met |
 | scan shift, reset check, frozen macros and grid | pass | pass | pass | FC1 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.04 ps | within 0.013 ps | FS2 | met |
 | release run over seven configurations | SIGNOFF PASS | | not run | | open |
 
 Weaknesses of B1 are listed in `runs/b1-eco.rst`: the proof against the RTL
