@@ -41,7 +41,8 @@ bench-b1: b1-sources
 # mutants of the change, each of which a run of the B1 bench must fail; the first build has no mutant and must pass
 mutants-b1: b1-sources scripts/mutants_b1.py eco/mutants.txt
 	python3 scripts/mutants_b1.py --design designs/vdfe_top_b1.json --mutants eco/mutants.txt \
-	  --runs +test=silent_port +test=monitor_resets +test=registers --out build/mutants_b1 --jobs $(THREADS)
+	  --simulator '$(rtl_simulator)' --runs +test=silent_port +test=monitor_resets +test=registers \
+	  --out build/mutants_b1 --jobs $(THREADS)
 
 .PHONY: bench-b1 mutants-b1
 

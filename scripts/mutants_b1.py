@@ -12,9 +12,10 @@ parser = argparse.ArgumentParser(description="mutants of the B1 change, each of 
 parser.add_argument("--design", required=True, help="design file of the changed RTL and bench")
 parser.add_argument("--mutants", required=True, help="file of mutants: name, file, text and replacement")
 parser.add_argument("--runs", nargs="+", required=True, help="plusargs of the bench runs that may kill a mutant")
+parser.add_argument("--simulator", required=True, help="command that compiles and runs the bench, given its top and files")
 parser.add_argument("--out", required=True)
 parser.add_argument("--jobs", type=int, default=2)
-parser.add_argument("--timeout", type=int, default=600, help="seconds for one run")
+parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
 arguments = parser.parse_args()
 
 design = json.load(open(arguments.design))
@@ -36,7 +37,7 @@ def read_mutants(path):
     return mutants
 
 
-def build(name, replace):
+def prepare(name, replace):
     folder = os.path.join(arguments.out, name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -45,33 +46,27 @@ def build(name, replace):
         if replace is not None and path == replace[0]:
             text = open(path).read()
             if text.count(replace[1]) != 1:
-                return folder, "the text stands %d times in %s" % (text.count(replace[1]), path)
+                return folder, None, "the text stands %d times in %s" % (text.count(replace[1]), path)
             copy = os.path.join(folder, os.path.basename(path))
             open(copy, "w").write(text.replace(replace[1], replace[2]))
             files.append(copy)
         else:
             files.append(path)
     models = sorted(os.path.join("rtl/models", name) for name in os.listdir("rtl/models"))
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module",
-               design["bench"]["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench", "-j", "2",
-               "--timescale", design["bench"].get("timescale", "1ns/1ps")] + models + files
-    with open(os.path.join(folder, "build.log"), "w") as log:
-        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            return folder, "the bench did not build, see %s/build.log" % folder
-    return folder, None
+    return folder, models + files, None
 
 
-def run(folder, plusargs):
+def run(folder, files, plusargs):
     log_path = os.path.join(folder, re.sub(r"\W+", "_", plusargs.strip("+")) + ".log")
-    command = [os.path.join(folder, "obj", "bench")] + plusargs.split() + ["+period_ns=%g" % period]
+    command = arguments.simulator.split() + ["--top", design["bench"]["top"]] + files + plusargs.split() + \
+        ["+period_ns=%g" % period]
     with open(log_path, "w") as log:
         try:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=arguments.timeout).returncode
         except subprocess.TimeoutExpired:
             return "hung", log_path
-    # the simulator's own report lines follow the bench's last line
-    lines = [line for line in open(log_path, errors="replace").read().splitlines() if not line.startswith("- ")]
+    lines = [line for line in open(log_path, errors="replace").read().splitlines() if line.strip()]
     passed = status == 0 and lines and lines[-1].strip() == "BENCH PASS" and \
         not any("BENCH FAIL" in line for line in lines)
     return ("passed" if passed else "failed"), log_path
@@ -79,10 +74,10 @@ def run(folder, plusargs):
 
 def judge(mutant):
     name, path, text, replacement = mutant
-    folder, fault = build(name, None if name == "none" else (path, text, replacement))
+    folder, files, fault = prepare(name, None if name == "none" else (path, text, replacement))
     if fault:
         return name, "error", fault
-    results = [(plusargs,) + run(folder, plusargs) for plusargs in arguments.runs]
+    results = [(plusargs,) + run(folder, files, plusargs) for plusargs in arguments.runs]
     failed = [plusargs for plusargs, state, _ in results if state != "passed"]
     if name == "none":
         return name, ("error" if failed else "clean"), "runs failing without a mutant: %s" % " ".join(failed)
