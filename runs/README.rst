@@ -684,6 +684,16 @@ GT2S ran on the tree that was then committed as 34d270c.
      - \-
      - \-
      - `b1-eco.rst`_
+   * - FM3
+     - B1 RTL, b5dc61b
+     - mutants of the change in the team's simulator: 5 of 5 killed in 11 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `b1-eco.rst`_
 
 .. _sizing.rst: sizing.rst
 .. _port-placement.rst: port-placement.rst

@@ -220,6 +220,18 @@ with vectors already summed; ``silent_port`` now does.
    mutant sum_kept: killed (failed: +test=silent_port)
    mutants of the B1 change: 5 of 5 killed
 
+FM1 and FM2 built the bench once per mutant, about 7 minutes in all. The check
+now runs each run in the team's simulator, which compiles and runs in one call,
+and FM3 gave the same verdicts in 11 seconds. It was seen to fail on a mutant
+that changes no output, the count running on while enable is 0, which the
+restart that comes with every change of enable clears:
+
+.. code-block:: text
+
+   mutant enable_ignored: survived (failed: none)
+   mutants of the B1 change: 0 of 1 killed
+   mutants b1: FAIL: enable_ignored
+
 Failed or unchecked
 -------------------
 
