@@ -34,8 +34,8 @@ views-top-b1: $(TOP_B1_VIEWS)
 
 .PHONY: synth-top-b1 eco-top-b1 gds-top-b1 views-top-b1
 
-# testbench of the B1 RTL, as CI runs A0's
-bench-b1: b1-sources
+# testbench of the B1 RTL, as CI runs A0's; the design file names B0's constraints
+bench-b1: b1-sources $(TOP_B0_SDC)
 	signoff run signoff/vdfe_top_b1.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_CI)/bench_b1
 
 # mutants of the change, each of which a run of the B1 bench must fail; the first build has no mutant and must pass
