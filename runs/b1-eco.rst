@@ -54,6 +54,14 @@ layout kept, then passed the same checks. From its log:
    B1: 0 pins over the slew limit, worst at SS 74.4 ps at load_slew16993/A
    B1: hold at FF 7.71 ps, setup at SS 112.45 ps
 
+``vdfe_top_b1_eco.png`` (``make pictures``, from the two final DEF files) shows
+the added cells in red and the removed ones in blue. The copy sits in the
+south strip by the monitor's registers; the removed cells lay along the strip
+and by the east edge, where B0's repair had spread the old cones' buffers.
+
+.. image:: vdfe_top_b1_eco.png
+   :width: 360
+
 The 431 added cells are the 328 copied cells, the 8 counter flip-flops, 93
 slew buffers and 2 wire buffers; slew repair buffered the copy's nets, which
 were unrouted and stretched from the start places, and no hold cell was added.

@@ -204,7 +204,10 @@ map). The RTL and testbench changes are patches in `eco/`, applied to copies in
 next-state logic of the changed registers and of the new counter from the
 synthesized patched RTL into the routed B0 top, removes the old logic that
 then drives nothing, and places, repairs and routes incrementally. The
-partition is B0's.
+partition is B0's. The ECO's cells lie in the south strip under the monitor
+(red added, blue removed):
+
+<img src="runs/vdfe_top_b1_eco.png" width="300" alt="cells added and removed by the B1 ECO">
 
 | Target | Limit | B0 | B1 | Runs | State |
 |---|---|---|---|---|---|
