@@ -67,6 +67,16 @@ slew buffers and 2 wire buffers; slew repair buffered the copy's nets, which
 were unrouted and stretched from the start places, and no hold cell was added.
 The router cleared 97 violations in three passes.
 
+A fresh clone of commit 83b7b3c rebuilt B0 and then B1 (``make b1-sources
+gds-port-b0 views-port-b0 gds-top-b1 views-top-b1``) to the same files, byte
+for byte, GDS included. The final files' digests (``sha256sum``):
+
+.. code-block:: text
+
+   1a66b04ab66178328580c716a7b67c51afc915f270400f38fb9c373212d119b4  vdfe_top_b1/final.def
+   afc0b96f376d54c83501d90ebd8c6d73a49aacf66217d8eb553f649ab18c4006  vdfe_top_b1/final.v
+   a88dbcad4ab978fafcf46decb8f6128a623d1cf34242df391f3c4dfcf83ccce5  vdfe_top_b1/final.spef
+
 Sign-off
 --------
 

@@ -250,7 +250,8 @@ pending row).
 `make` builds both steppings and the 1 GHz grade of both levels to GDS with
 their views; each stage keeps a checkpoint in `build/` and is redone only when the content of
 its inputs changes, and every layout stage runs on eight threads wherever it
-is built. `make eco-port eco-top` builds B0 from the routed A0 databases. The
+is built. `make eco-port eco-top` builds B0 from the routed A0 databases, and
+`make eco-top-b1` builds B1 from the routed B0 top. The
 project's own checks are `make flat` (flat timing across both levels),
 `make scan-shift-port scan-shift-top` (every scan chain),
 `make xcheck-port xcheck-top` (no unknown control output after reset),
@@ -277,7 +278,7 @@ reset check, the floorplan check of the placed grade, SLVT share, latency and
 idle power at the grade's clock, the top's hold cells, the top's IR feed points
 and the hand-off check, all on the grade's layouts (run GC1).
 
-`make handoff` collects the views of both steppings and the grade for chip
+`make handoff` collects the views of the three steppings and the grade for chip
 integration in `build/handoff/` (see `doc/integration.rst`), and `make
 check-handoff` times each level's hand-off views alone and holds them to the
 sign-off slack within 2 ps (runs HO1, RS3 and GC1).
