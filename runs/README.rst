@@ -664,6 +664,16 @@ GT2S ran on the tree that was then committed as 34d270c.
      - \-
      - \-
      - `b1-eco.rst`_
+   * - FR1
+     - vdfe_top_b1, 83b7b3c
+     - fresh clone: B1's layouts, release bars on vdfe_port_b0 and vdfe_top_b1, B1's own checks, proofs, mutants and hand-off check, all passed
+     - +104.3
+     - 0
+     - +7.3
+     - \-
+     - 0
+     - 3,280.0
+     - `b1-eco.rst`_
    * - FM1
      - B1 RTL, 276fc83
      - mutants of the change: 4 of 5 killed, sum_kept survived

@@ -250,6 +250,19 @@ restart that comes with every change of enable clears:
    mutants of the B1 change: 0 of 1 killed
    mutants b1: FAIL: enable_ignored
 
+Rehearsal from a fresh clone
+----------------------------
+
+In a fresh clone of commit 83b7b3c, with an empty ``build/`` and an empty
+``HOME``, the B1 part of ``make signoff`` ran as that target runs it (run FR1,
+21:31 to 23:03): the layouts above, ``signoff run --release`` on
+``vdfe_port_b0`` (SIGNOFF PASS, 29 passed) and then on ``vdfe_top_b1``
+(SIGNOFF PASS, 30 passed), and ``make -k b1-checks prove-top-b1
+prove-top-b1-others mutants-b1 check-handoff-b1`` with status 0 and the
+figures of FC1, FM3 and FS2. The lock check had no locked limits beside that
+clone and was not applicable there; it passed in FS1 and FS2. This is not the
+release run, which covers all seven configurations.
+
 Failed or unchecked
 -------------------
 
