@@ -4,6 +4,8 @@ import collections
 import re
 import sys
 
+from liberty_cells import read_libraries
+
 # registers, macros and ports keep their names across synthesis runs, so the inputs of each copied cone are found
 # in the routed netlist by name; the gates and nets in between are named anew
 parser = argparse.ArgumentParser(description="Tcl patch that copies the next-state logic of named registers from "
@@ -17,39 +19,6 @@ parser.add_argument("--liberty", action="append", required=True)
 parser.add_argument("--prefix", default="eco_")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
-
-
-# pin directions
-def read_directions(paths):
-    directions = {}
-    cell_pattern = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)")
-    pin_pattern = re.compile(r"^\s*pin\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)")
-    bus_pattern = re.compile(r"^\s*bus\s*\(\s*\"?([\w$]+)\"?\s*\)")
-    direction_pattern = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
-    for path in paths:
-        cell = None
-        pin = None
-        opener = open
-        if path.endswith(".gz"):
-            import gzip
-            opener = lambda name: gzip.open(name, "rt")
-        with opener(path) as file:
-            for line in file:
-                match = cell_pattern.match(line)
-                if match:
-                    cell = match.group(1)
-                    directions.setdefault(cell, {})
-                    pin = None
-                    continue
-                match = pin_pattern.match(line) or bus_pattern.match(line)
-                if match and cell is not None:
-                    pin = match.group(1)
-                    continue
-                match = direction_pattern.match(line)
-                if match and cell is not None and pin is not None:
-                    directions[cell][pin] = match.group(1)
-                    pin = None
-    return directions
 
 
 # flat structural netlists
@@ -114,7 +83,7 @@ def read_netlist(path, top):
     return cells, inputs, outputs
 
 
-directions = read_directions(arguments.liberty)
+directions = {cell: entry["pins"] for cell, entry in read_libraries(arguments.liberty).items()}
 
 
 def direction(master, pin):
