@@ -595,8 +595,9 @@ B0 constraints and limits. The new counter's flip-flops are not on a scan chain.
 Targets
 -------
 
-Timing holds at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold also at
-the fast corner.
+Every target holds at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold
+also holds at the fast corner (FF). The idle power ratio is measured at that
+slow corner.
 
 .. list-table::
    :header-rows: 1

@@ -85,7 +85,7 @@ check-frozen: $(B0_PORT_LAYOUT)/final.def $(B0_TOP_LAYOUT)/final.def build/vdfe_
 
 # latency and idle power from the workload on the routed netlists of both levels
 # the idle power rule runs the simulation, whose log holds the bench's figures; the B0 run reads the netlists and
-# typical parasitics of the B0 sign-off runs into a folder of its own
+# parasitics of the B0 sign-off runs into a folder of its own
 # the dump is made by a second make because IDLE_POWER is set only after this file is read
 latency:
 	$(MAKE) $(IDLE_POWER)/workload.vcd
@@ -93,10 +93,10 @@ latency:
 
 B0_IDLE_POWER := build/idle_power_b0
 B0_IDLE_NETLISTS ?= build/signoff/vdfe_port_b0/layout/final.v build/signoff/vdfe_top_b0/layout/final.v
-B0_IDLE_PORT_SPEF ?= build/signoff/vdfe_port_b0/parasitics/TT.spef
-B0_IDLE_TOP_SPEF ?= build/signoff/vdfe_top_b0/parasitics/TT.spef
+B0_IDLE_PORT_SPEF ?= build/signoff/vdfe_port_b0/parasitics/SS.spef
+B0_IDLE_TOP_SPEF ?= build/signoff/vdfe_top_b0/parasitics/SS.spef
 B0_IDLE_INPUTS = IDLE_POWER=$(B0_IDLE_POWER) IDLE_NETLISTS='$(B0_IDLE_NETLISTS)' \
-  IDLE_PORT_SPEF=$(B0_IDLE_PORT_SPEF) IDLE_TOP_SPEF=$(B0_IDLE_TOP_SPEF)
+  IDLE_PORT_SPEF=$(B0_IDLE_PORT_SPEF) IDLE_TOP_SPEF=$(B0_IDLE_TOP_SPEF) IDLE_LIMITS=signoff/vdfe_port_b0.limits.toml
 
 idle-power-b0:
 	$(MAKE) idle-power $(B0_IDLE_INPUTS)

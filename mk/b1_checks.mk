@@ -30,12 +30,12 @@ eco-counts-b1: $(TOP_B1)/final.def $(TOP_B0)/final.def
 check-frozen-b1: $(TOP_B1)/final.def $(TOP_B0)/final.def
 	python3 scripts/check_frozen.py $< --start $(TOP_B0)/final.def $(B1_LEF_ARGUMENTS)
 
-# latency and idle power from the workload on the netlists and typical parasitics of the B1 sign-off run, with B0's
+# latency and idle power from the workload on the netlists and parasitics of the B1 sign-off run, with B0's
 # partition run
 B1_IDLE_INPUTS = B0_IDLE_POWER=build/idle_power_b1 \
   B0_IDLE_NETLISTS='build/signoff/vdfe_port_b0/layout/final.v build/signoff/vdfe_top_b1/layout/final.v' \
-  B0_IDLE_PORT_SPEF=build/signoff/vdfe_port_b0/parasitics/TT.spef \
-  B0_IDLE_TOP_SPEF=build/signoff/vdfe_top_b1/parasitics/TT.spef \
+  B0_IDLE_PORT_SPEF=build/signoff/vdfe_port_b0/parasitics/SS.spef \
+  B0_IDLE_TOP_SPEF=build/signoff/vdfe_top_b1/parasitics/SS.spef \
   IDLE_BENCH_LOG='build/signoff/vdfe_top_b1/bench/run.test=workload.log' IDLE_SDC=$(TOP_B0_SDC)
 
 idle-power-b1: $(TOP_B0_SDC)

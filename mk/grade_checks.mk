@@ -71,14 +71,14 @@ check-power-sources-1ghz: $(GRADE_TOP_LAYOUT)/7_dpl.odb scripts/power_sources.py
 	  || { echo "power sources: FAIL: $(POWER_SOURCES) is not the grade's grid"; exit 1; }
 	@echo "power sources: PASS: $(POWER_SOURCES) matches the grade's grid"
 
-# latency and idle power from the workload at the grade's clock, on the netlists and typical parasitics of the
-# grade's sign-off runs
+# latency and idle power from the workload at the grade's clock, on the netlists and parasitics of the grade's
+# sign-off runs
 GRADE_IDLE_INPUTS = IDLE_POWER=build/idle_power_1ghz \
   IDLE_BENCH_LOG='build/signoff/vdfe_top_1ghz/bench/run.test=workload.log' \
   IDLE_NETLISTS='build/signoff/vdfe_port_1ghz/layout/final.v build/signoff/vdfe_top_1ghz/layout/final.v' \
-  IDLE_PORT_SPEF=build/signoff/vdfe_port_1ghz/parasitics/TT.spef \
-  IDLE_TOP_SPEF=build/signoff/vdfe_top_1ghz/parasitics/TT.spef IDLE_SDC=$(GRADE_TOP_SDC) \
-  IDLE_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS)
+  IDLE_PORT_SPEF=build/signoff/vdfe_port_1ghz/parasitics/SS.spef \
+  IDLE_TOP_SPEF=build/signoff/vdfe_top_1ghz/parasitics/SS.spef IDLE_SDC=$(GRADE_TOP_SDC) \
+  IDLE_LIMITS=signoff/vdfe_port_1ghz.limits.toml IDLE_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS)
 
 idle-power-1ghz: $(GRADE_TOP_SDC)
 	$(MAKE) idle-power $(GRADE_IDLE_INPUTS)

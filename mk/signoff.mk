@@ -42,12 +42,16 @@ check-power-sources: build/power_sources/sources.toml
 	@echo "power sources: PASS: $(POWER_SOURCES) matches the grid"
 
 # power of the flat design in the workload's two windows, from the sign-off runs of both levels and the top's bench
+# the ratio is judged at SS with the parasitics that sign-off extracted for that corner, and TT is printed beside it
 IDLE_POWER := build/idle_power
 IDLE_BENCH_LOG ?= build/signoff/vdfe_top/bench/run.test=workload.log
 IDLE_NETLISTS ?= build/signoff/vdfe_port/layout/final.v build/signoff/vdfe_top/layout/final.v
-IDLE_PORT_SPEF ?= build/signoff/vdfe_port/parasitics/TT.spef
-IDLE_TOP_SPEF ?= build/signoff/vdfe_top/parasitics/TT.spef
+IDLE_PORT_SPEF ?= build/signoff/vdfe_port/parasitics/SS.spef
+IDLE_TOP_SPEF ?= build/signoff/vdfe_top/parasitics/SS.spef
+IDLE_PORT_TYPICAL_SPEF ?= $(dir $(IDLE_PORT_SPEF))TT.spef
+IDLE_TOP_TYPICAL_SPEF ?= $(dir $(IDLE_TOP_SPEF))TT.spef
 IDLE_SDC ?= constraints/vdfe_top.func.sdc
+IDLE_LIMITS ?= signoff/vdfe_port.limits.toml
 # the bench's own dsp_clk period, unless a grade gives another
 IDLE_PLUSARGS ?=
 
@@ -64,11 +68,13 @@ $(IDLE_POWER)/workload.vcd: $(GATE_MODELS) $(IDLE_NETLISTS) tb/vdfe_tb.sv script
 
 idle-power: $(IDLE_POWER)/workload.vcd
 	python3 scripts/idle_power.py --log $(IDLE_POWER)/workload.log --vcd $< --scope idle_power_dump/bench/dut \
-	  $(foreach netlist,$(IDLE_NETLISTS),--netlist $(netlist)) \
-	  $(foreach library,$(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT SLVT, \
-	    $(NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*))) $(NLDM)/fakeram7_128x64.lib \
-	    $(NLDM)/fakeram_256x64.lib,--liberty $(library)) \
-	  --sdc $(IDLE_SDC) --spef $(IDLE_TOP_SPEF) \
-	  $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(IDLE_PORT_SPEF)) --out $(IDLE_POWER)
+	  $(foreach netlist,$(IDLE_NETLISTS),--netlist $(netlist)) --sdc $(IDLE_SDC) \
+	  $(foreach library,$(filter-out $(NLDM)/fakeram%,$(KIT_LIBERTY)),--liberty $(library)) \
+	  $(foreach library,$(filter $(NLDM)/fakeram%,$(KIT_LIBERTY)),--macro-liberty $(library)) \
+	  --spef $(IDLE_TOP_SPEF) $(foreach port,0 1 2 3 4 5 6 7,--spef-path u_port$(port)=$(IDLE_PORT_SPEF)) \
+	  $(foreach library,$(filter-out $(NLDM)/fakeram%,$(KIT_LIBERTY_TYPICAL)),--typical-liberty $(library)) \
+	  --typical-spef $(IDLE_TOP_TYPICAL_SPEF) \
+	  $(foreach port,0 1 2 3 4 5 6 7,--typical-spef-path u_port$(port)=$(IDLE_PORT_TYPICAL_SPEF)) \
+	  --limits $(IDLE_LIMITS) --jobs $(THREADS) --out $(IDLE_POWER)
 
 .PHONY: bench mutants coverage early-port early-top slvt-share power-sources check-power-sources idle-power

@@ -704,6 +704,16 @@ GT2S ran on the tree that was then committed as 34d270c.
      - \-
      - \-
      - `b1-eco.rst`_
+   * - IS1
+     - both levels of A0 and B0, RS3's layouts
+     - idle power at SS (make idle-power, idle-power-b0): 7.42% and 7.43% against 15%, 3.48% and 3.46% at TT
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `idle-power-ss.rst`_
 
 .. _sizing.rst: sizing.rst
 .. _port-placement.rst: port-placement.rst
@@ -730,6 +740,7 @@ GT2S ran on the tree that was then committed as 34d270c.
 .. _grade-1ghz.rst: grade-1ghz.rst
 .. _release-rs4.rst: release-rs4.rst
 .. _b1-eco.rst: b1-eco.rst
+.. _idle-power-ss.rst: idle-power-ss.rst
 
 The layout pictures ``vdfe_port.png``, ``vdfe_top.png``,
 ``vdfe_port_1ghz.png``, ``vdfe_top_1ghz.png`` and ``vdfe_top_b1.png`` are
