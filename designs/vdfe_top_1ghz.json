@@ -24,7 +24,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=baud", "+test=headroom", "+test=reorder", "+test=capture_idle",
-                 "+test=framing", "+test=mgmt_reset", "+test=idle", "+test=dsp_reset", "+test=registers"]
+                 "+test=framing", "+test=mgmt_reset", "+test=idle", "+test=dsp_reset", "+test=registers",
+                 "+test=mse_restart", "+test=reset_write +verilator+rand+reset+2 +verilator+seed+760"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vdfe_port_model.py",

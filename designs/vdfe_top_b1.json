@@ -66,14 +66,14 @@
     "plusargs": [
       "+test=workload",
       "+test=baud",
-      "+test=headroom",
-      "+test=reorder",
       "+test=capture_idle",
       "+test=framing",
       "+test=mgmt_reset",
       "+test=idle",
       "+test=dsp_reset",
       "+test=registers",
+      "+test=mse_restart",
+      "+test=reset_write +verilator+rand+reset+2 +verilator+seed+760",
       "+test=silent_port",
       "+test=monitor_resets"
     ]

@@ -33,14 +33,20 @@ in this folder, which make applies to copies under ``build/``.
 B1 testbench runs
 -----------------
 
-The B1 testbench is the released one with two more runs. They compare every
-``MSE[i]`` exactly with a model of the monitor's documented timing: a vector
-is added three cycles after it leaves the top if the monitor is on its pair in
-both cycles, the next pair starts in the cycle after the last vector added,
-and a pair is left after 256 cycles without one. Their residuals follow the
-cycle in which each vector leaves, within 63 LSB, so that windows taken at
-different cycles give different sums, and before each check the run confirms
-that the other outcome would read differently.
+The B1 testbench is the released one with two more runs. A design file takes
+at most twelve runs, so the B1 design file leaves out ``headroom`` and
+``reorder`` of the released runs. Both play feedback-set cases on one port and
+read no monitor result, and the B1 change touches the monitor alone. The A0
+and B0 design files still run them on the same partition RTL and netlist.
+
+The two B1 runs compare every ``MSE[i]`` exactly with a model of the
+monitor's documented timing: a vector is added three cycles after it leaves
+the top if the monitor is on its pair in both cycles, the next pair starts in
+the cycle after the last vector added, and a pair is left after 256 cycles
+without one. Their residuals follow the cycle in which each vector leaves,
+within 63 LSB, so that windows taken at different cycles give different sums,
+and before each check the run confirms that the other outcome would read
+differently.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 --- a/tb/vdfe_tb.sv
 +++ b/tb/vdfe_tb.sv
-@@ -601,6 +601,7 @@
+@@ -608,6 +608,7 @@
    int latency_high = 0;
    logic [63:0] out_log [PORTS][LOG_DEPTH];
    int out_total [PORTS] = '{default: 0};
@@ -8,7 +8,7 @@
    bit dsp_judge = 1'b0;
    int dsp_reset_edges = 0;
  
-@@ -637,6 +638,7 @@
+@@ -644,6 +645,7 @@
      logic [63:0] expected;
      int index;
      out_log[p][out_total[p] % LOG_DEPTH] = vector;
@@ -16,8 +16,8 @@
      out_total[p]++;
      if (track_latency[p]) begin
        if (flight_head[p] == flight_tail[p]) begin
-@@ -2251,6 +2253,616 @@
-     finish_ports();
+@@ -2693,6 +2695,616 @@
+     dsp_period = periods[0];
    endtask
  
 +  // bench streams of the monitor runs, whose residuals follow the cycle in which each vector leaves, so that
@@ -633,16 +633,16 @@
  
    initial begin
      for (int p = 0; p < PORTS; p++) begin
-@@ -2268,7 +2880,7 @@
-     if (!$value$plusargs("test=%s", test_name))
+@@ -2711,7 +3323,7 @@
        test_name = "workload";
      check_codes();
--    if (!(test_name inside {"workload", "baud", "headroom", "reorder", "capture_idle", "framing", "mgmt_reset", "idle", "dsp_reset", "registers"})) begin
-+    if (!(test_name inside {"workload", "baud", "headroom", "reorder", "capture_idle", "framing", "mgmt_reset", "idle", "dsp_reset", "registers", "silent_port", "monitor_resets"})) begin
+     mgmt_clock_late = (test_name == "reset_write");
+-    if (!(test_name inside {"workload", "baud", "headroom", "reorder", "capture_idle", "framing", "mgmt_reset", "idle", "dsp_reset", "registers", "mse_restart", "reset_write"})) begin
++    if (!(test_name inside {"workload", "baud", "headroom", "reorder", "capture_idle", "framing", "mgmt_reset", "idle", "dsp_reset", "registers", "mse_restart", "reset_write", "silent_port", "monitor_resets"})) begin
        fail($sformatf("unknown run %s", test_name));
        end_run();
      end
-@@ -2364,5 +2976,23 @@
+@@ -2825,5 +3437,23 @@
        end_run();
      end
    end

@@ -8,6 +8,8 @@ module vdfe_tb;
   localparam int LOG_DEPTH = 8192;
   localparam int FLIGHT_DEPTH = 64;
   localparam real MGMT_PERIOD = 4.0;
+  localparam real MGMT_LATE_START = 100.0;
+  localparam real DSP_RELEASE_EARLY = 20.0;
 
   localparam int LATENCY = 12;
   localparam int QUIET_BOUND = 24;
@@ -51,21 +53,26 @@ module vdfe_tb;
   logic dsp_clk = 1'b0;
   logic mgmt_clk = 1'b0;
 
-  // the high phase is rounded down to a picosecond and the low phase takes the rest, so the period is exact
+  // the high phase is rounded down to a picosecond and the low phase takes the rest, so the period is exact.
+  // A run may change dsp_period between cycles.
   initial begin
     real high_time;
     if (!$value$plusargs("period_ns=%f", dsp_period))
       dsp_period = 1.111;
-    high_time = $floor(dsp_period * 500.0) / 1000.0;
     forever begin
+      high_time = $floor(dsp_period * 500.0) / 1000.0;
       #(dsp_period - high_time) dsp_clk = 1'b1;
       #(high_time) dsp_clk = 1'b0;
     end
   end
 
   // odd phase so that the two clocks never line up
+  bit mgmt_clock_late = 1'b0;
+
   initial begin
     #1.37;
+    if (mgmt_clock_late)
+      #(MGMT_LATE_START - 1.37);
     forever #(MGMT_PERIOD / 2.0) mgmt_clk = ~mgmt_clk;
   end
 
@@ -1058,6 +1065,12 @@ module vdfe_tb;
   bit plain_hold [PORTS] = '{default: 1'b0};
   int plain_pattern [PORTS] = '{default: 0};
   int plain_period [PORTS] = '{default: 16};
+  bit plain_constant [PORTS] = '{default: 1'b0};
+
+  // a constant residual on every pair, distinct over the 32 pairs
+  function automatic int constant_residual(input int pair);
+    return 20 + pair;
+  endfunction
 
   function automatic logic [11:0] plain_residual(input int p, input int q, input int n, input int pattern, input int period);
     int pair;
@@ -1083,7 +1096,10 @@ module vdfe_tb;
         paused[p] = 1'b0;
         for (int q = 0; q < 4; q++) begin
           level = 4'((n * 5 + q * 3 + p + plain_pattern[p]) % 16);
-          residual = plain_residual(p, q, n, plain_pattern[p], plain_period[p]);
+          if (plain_constant[p])
+            residual = 12'(constant_residual(4 * p + q));
+          else
+            residual = plain_residual(p, q, n, plain_pattern[p], plain_period[p]);
           data[12 * q +: 12] = 12'(128 * int'(level) - 960) + residual;
           vector[4 * q +: 4] = level;
           vector[16 + 12 * q +: 12] = residual;
@@ -2027,6 +2043,28 @@ module vdfe_tb;
     end
   endtask
 
+  task automatic check_reset_values(input string when);
+    logic [255:0] words;
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(4'(p), PORT_ID, 32'hFFFF_FFFF, {20'h0, 4'(num_taps), 8'hD5}, {"PORT_ID ", when});
+      expect_register(4'(p), SET_STATUS, 32'hFFFF_FFFF, 32'h0000_0007, {"SET_STATUS ", when});
+      read_words(4'(p), CAPTURE_STATUS, 2, words);
+      if (words[63:0] !== 64'h0000_0000_0000_0008)
+        fail($sformatf("port %0d CAPTURE_STATUS and SYMBOL_COUNT read %016h %s", p, words[63:0], when));
+    end
+    expect_register(TOP, TOP_ID, 32'hFFFF_FFFF, 32'h0000_00D7, {"TOP_ID ", when});
+    expect_register(TOP, LPI_STATUS, 32'hFFFF_FFFF, 32'h0000_0000, {"LPI_STATUS ", when});
+    read_words(TOP, DROP_COUNT, 8, words);
+    if (words !== '0)
+      fail($sformatf("DROP_COUNT %s reads %064h", when, words));
+    expect_register(TOP, MSE_CTRL, 32'hFFFF_FFFF, 32'h0000_0108, {"MSE_CTRL ", when});
+    for (int block = 0; block < 4; block++) begin
+      read_words(TOP, MSE + 11'(8 * block), 8, words);
+      if (words !== '0)
+        fail($sformatf("MSE block %0d %s reads %064h", block, when, words));
+    end
+  endtask
+
   task automatic run_registers();
     response_t response;
     logic [255:0] words;
@@ -2036,26 +2074,7 @@ module vdfe_tb;
     logic [31:0] kept [32];
     int count;
     begin_run(60000);
-
-    // reset values
-    for (int p = 0; p < PORTS; p++) begin
-      expect_register(4'(p), PORT_ID, 32'hFFFF_FFFF, {20'h0, 4'(num_taps), 8'hD5}, "PORT_ID");
-      expect_register(4'(p), SET_STATUS, 32'hFFFF_FFFF, 32'h0000_0007, "SET_STATUS after reset");
-      read_words(4'(p), CAPTURE_STATUS, 2, words);
-      if (words[63:0] !== 64'h0000_0000_0000_0008)
-        fail($sformatf("port %0d CAPTURE_STATUS and SYMBOL_COUNT read %016h after reset", p, words[63:0]));
-    end
-    expect_register(TOP, TOP_ID, 32'hFFFF_FFFF, 32'h0000_00D7, "TOP_ID");
-    expect_register(TOP, LPI_STATUS, 32'hFFFF_FFFF, 32'h0000_0000, "LPI_STATUS after reset");
-    read_words(TOP, DROP_COUNT, 8, words);
-    if (words !== '0)
-      fail($sformatf("DROP_COUNT after reset reads %064h", words));
-    expect_register(TOP, MSE_CTRL, 32'hFFFF_FFFF, 32'h0000_0108, "MSE_CTRL after reset");
-    for (int block = 0; block < 4; block++) begin
-      read_words(TOP, MSE + 11'(8 * block), 8, words);
-      if (words !== '0)
-        fail($sformatf("MSE block %0d after reset reads %064h", block, words));
-    end
+    check_reset_values("after reset");
 
     // unmapped addresses and wrong directions
     foreach (bad_port_reads[i])
@@ -2251,6 +2270,429 @@ module vdfe_tb;
     finish_ports();
   endtask
 
+  function automatic bit near_whole(input real value);
+    return value - $floor(value + 0.5) < 0.01 && value - $floor(value + 0.5) > -0.01;
+  endfunction
+
+  // a monitor result of constant residuals is r^2 whatever window it was summed over, or 0 while none was written
+  function automatic logic [31:0] constant_result(input int pair);
+    return {8'h80, 24'(constant_residual(pair) * constant_residual(pair))};
+  endfunction
+
+  int wrong_results = 0;
+  int valid_results = 0;
+
+  task automatic check_constant_results(input logic [255:0] words, input int first, input int count, input int done_below, input string what);
+    logic [31:0] value;
+    int pair;
+    for (int k = 0; k < count; k++) begin
+      pair = first + k;
+      value = words[32 * k +: 32];
+      if (value === constant_result(pair))
+        valid_results++;
+      if (!(value === constant_result(pair) || (value === '0 && pair >= done_below))) begin
+        wrong_results++;
+        if (wrong_results <= 8)
+          fail($sformatf("%s: MSE[%0d] reads %08h, expected %08h%s", what, pair, value, constant_result(pair), pair >= done_below ? " or 0" : ""));
+      end
+    end
+  endtask
+
+  // first of eight consecutive pairs around pair, as a read may not run past MSE[31]
+  function automatic int block_around(input int pair);
+    if (pair < 4)
+      return 0;
+    if (pair > 28)
+      return 24;
+    return pair - 4;
+  endfunction
+
+  // an MSE_CTRL write whose CRC word is taken at the rising mgmt_clk edge that starts management cycle target, and a
+  // read of eight results queued straight behind it
+  task automatic control_write_at(input logic [31:0] control, input int target, input int first, input string what, output logic [255:0] words);
+    response_t response;
+    int count;
+    lock_cfg();
+    do
+      @(negedge mgmt_clk);
+    while (mgmt_cycle < target - 4);
+    #0.1;
+    if (mgmt_cycle != target - 4)
+      fail($sformatf("%s: the bench reached management cycle %0d, after the one planned for the write", what, mgmt_cycle));
+    count = rx_taken;
+    build_packet(TOP, 1'b1, MSE_CTRL, 1, {224'h0, control});
+    push_packet();
+    while (rx_taken < count + 3)
+      @(negedge mgmt_clk);
+    if (rx_last_taken_cycle != target)
+      fail($sformatf("%s: CRC word taken in management cycle %0d, planned %0d", what, rx_last_taken_cycle, target));
+    build_packet(TOP, 1'b0, MSE + 11'(first), 8, '0);
+    push_packet();
+    collect_responses(2, 600);
+    take_response(STATUS_OK, TOP, 0, '0, what);
+    words = '0;
+    if (responses.size() > 0) begin
+      response = responses.pop_front();
+      words = response.data;
+      if (response.header[18:16] !== STATUS_OK || response.header[22:19] != 4'd8)
+        fail($sformatf("%s: read of MSE[%0d] to MSE[%0d] answered %08h", what, first, first + 7, response.header));
+    end
+    unlock_cfg();
+  endtask
+
+  // MSE_CTRL writes that alternate the window between 16 and 32 vectors while every port sends in every cycle. Each
+  // write takes effect a fixed number of dsp_clk cycles after its CRC word as long as the two clocks keep the same
+  // phase at that edge, so the distance between two CRC words, taken in steps of whole dsp_clk cycles, sets the
+  // phase of the pair sum that the later write meets. Every phase of both windows is met, then random ones.
+  task automatic run_mse_restart();
+    localparam int RANDOM_WRITES = 12;
+    bit covered [2][35];
+    int uncovered [2];
+    real ratio;
+    int step;
+    int previous;
+    int window_log2;
+    int period;
+    int side;
+    int earliest;
+    int spacing;
+    int interval;
+    int phase;
+    int pair;
+    int first;
+    int writes;
+    int randoms;
+    bit found;
+    logic [31:0] control;
+    logic [255:0] words;
+    string what;
+    begin_run(100000);
+    for (int p = 0; p < PORTS; p++) begin
+      plain_constant[p] = 1'b1;
+      start_plain(p);
+    end
+    wait_dsp(100);
+
+    // spacing in management cycles that spans a whole number of dsp_clk cycles
+    ratio = MGMT_PERIOD / dsp_period;
+    step = 1;
+    while (step < 10 && !near_whole(step * ratio))
+      step++;
+    for (int s = 0; s < 2; s++) begin
+      for (int j = 0; j < 35; j++)
+        covered[s][j] = 1'b0;
+    end
+    uncovered[0] = 19;
+    uncovered[1] = 35;
+
+    control_write_at(32'h0000_0104, mgmt_cycle + 8, 0, "first MSE_CTRL write", words);
+    check_constant_results(words, 0, 8, 0, "after the first MSE_CTRL write");
+    previous = rx_last_taken_cycle;
+    window_log2 = 4;
+    writes = 0;
+    randoms = 0;
+    while (randoms < RANDOM_WRITES) begin
+      period = (1 << window_log2) + 3;
+      side = window_log2 - 4;
+      control = (window_log2 == 4) ? 32'h0000_0105 : 32'h0000_0104;
+      earliest = mgmt_cycle + 6 - previous;
+
+      // the nearest spacing that meets a phase not met yet, else a random one
+      found = 1'b0;
+      if (uncovered[0] + uncovered[1] > 0) begin
+        spacing = (earliest + step - 1) / step * step;
+        for (int n = 0; n < 2 * period && !found; n++) begin
+          interval = $rtoi(spacing * ratio + 0.5);
+          if (!covered[side][interval % period])
+            found = 1'b1;
+          else
+            spacing += step;
+        end
+        if (!found)
+          spacing = (earliest + step - 1) / step * step;
+      end else begin
+        spacing = earliest + $urandom_range(0, 2 * period);
+        randoms++;
+      end
+      interval = $rtoi(spacing * ratio + 0.5);
+      phase = interval % period;
+      if (!covered[side][phase] && (uncovered[0] + uncovered[1] > 0)) begin
+        covered[side][phase] = 1'b1;
+        uncovered[side]--;
+      end
+
+      // the pair in progress when the write lands, give or take one
+      pair = ((interval - 1) / period) % 32;
+      first = block_around(pair);
+      what = $sformatf("MSE_CTRL write %03h %0d dsp cycles after the write %03h (phase %0d of %0d)", control[8:0], interval,
+                       window_log2 == 4 ? 12'h104 : 12'h105, phase, period);
+      control_write_at(control, previous + spacing, first, what, words);
+      check_constant_results(words, first, 8, interval >= 32 * period ? 32 : pair - 1, what);
+      if (pair == 0 || pair == 31) begin
+        read_words(TOP, MSE + 11'(pair == 0 ? 24 : 0), 8, words);
+        check_constant_results(words, pair == 0 ? 24 : 0, 8, 0, what);
+      end
+      previous = rx_last_taken_cycle;
+      window_log2 = int'(control[3:0]);
+      writes++;
+      if (writes > 4 * (19 + 35) && uncovered[0] + uncovered[1] > 0) begin
+        fail($sformatf("%0d phases not met after %0d writes at %0.3f ns", uncovered[0] + uncovered[1], writes, dsp_period));
+        uncovered[0] = 0;
+        uncovered[1] = 0;
+      end
+    end
+    $display("mse_restart: %0d MSE_CTRL writes at %0.3f ns, every phase of both windows met, %0d of them at random", writes + 1, dsp_period, RANDOM_WRITES);
+
+    // every result at the end
+    wait_dsp(100);
+    for (int block = 0; block < 4; block++) begin
+      read_words(TOP, MSE + 11'(8 * block), 8, words);
+      check_constant_results(words, 8 * block, 8, 0, "at the end");
+    end
+    expect_register(TOP, MSE_CTRL, 32'hFFFF_FFFF, {23'h0, 9'(window_log2 == 4 ? 12'h104 : 12'h105)}, "MSE_CTRL after the last write");
+    if (wrong_results > 8)
+      fail($sformatf("%0d wrong results in all, the first 8 shown", wrong_results));
+    if (valid_results < 2 * writes)
+      fail($sformatf("only %0d valid results read back after %0d writes", valid_results, writes));
+    for (int p = 0; p < PORTS; p++)
+      stop_plain(p);
+    finish_ports();
+  endtask
+
+  // power-up order: dsp_clk runs and the DSP reset is released early while mgmt_clk has not started and the
+  // management domain holds whatever it powered up with
+  task automatic power_up_resets();
+    int start;
+    dsp_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    while ($realtime < DSP_RELEASE_EARLY)
+      @(negedge dsp_clk);
+    dsp_rst_n = 1'b1;
+    dsp_judge = 1'b1;
+    wait_mgmt(RESET_HOLD + 2);
+    mgmt_rst_n = 1'b1;
+    mgmt_judge = 1'b1;
+    start = mgmt_cycle;
+    while (!rx_ready_seen && mgmt_cycle - start <= 200)
+      @(negedge mgmt_clk);
+
+    // a crossing that never settles takes both resets again, so that the rest of the run can go on
+    if (!rx_ready_seen) begin
+      fail("cfg_rx_ready never rose after the power-up");
+      apply_resets();
+    end
+  endtask
+
+  // coefficient holding register of every port, seen through a high-half write of a spare word
+  task automatic check_holding_registers(input string when);
+    response_t response;
+    logic [63:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      expect_access(4'(p), 1'b1, COEF + 11'(2 * 127 + 1), 1, {224'h0, 32'h7E7E_0000 | 32'(p)}, STATUS_OK, response);
+      read_coef_word(p, 127, value);
+      if (value !== {32'h7E7E_0000 | 32'(p), 32'h0})
+        fail($sformatf("port %0d holding register %s: a high-half write gave %016h", p, when, value));
+    end
+  endtask
+
+  // a one-word write meets a DSP reset that falls delay dsp_clk cycles after its CRC word and lasts width cycles
+  localparam int WRITE_KINDS = 5;
+  localparam logic [63:0] COEF_KEPT = 64'hC0EF_7E01_4B1D_7E02;
+
+  string kind_names [WRITE_KINDS] = '{"MSE_CTRL", "SET_SWITCH", "CAPTURE_START", "COEF low half", "COEF high half"};
+  int kind_cases [WRITE_KINDS];
+  int kind_resets [WRITE_KINDS];
+  int kind_wrong [WRITE_KINDS];
+  int kind_kept [WRITE_KINDS];
+
+  task automatic reset_write_case(input int kind, input int delay, input int width, input int index);
+    logic [3:0] target;
+    logic [10:0] address;
+    logic [31:0] data;
+    logic [63:0] value;
+    logic [63:0] reset_value;
+    logic [63:0] written_value;
+    logic [63:0] late_value;
+    bit late_legal;
+    logic [31:0] word;
+    logic [2:0] status;
+    real crc_time;
+    int start;
+    int release_cycle;
+    int p;
+    bit legal;
+    string what;
+    response_t response;
+    p = index % PORTS;
+    target = 4'(p);
+    data = 32'h5A00_0000 | 32'(index);
+    late_value = '0;
+    late_legal = 1'b0;
+    case (kind)
+      0: begin
+        target = TOP;
+        address = MSE_CTRL;
+        data = 32'h0000_0105;
+        reset_value = 64'h0108;
+        written_value = 64'h0105;
+      end
+      1: begin
+        address = SET_SWITCH;
+        data = 32'h0000_0001;
+        reset_value = 64'h0007;
+        written_value = 64'h000F;
+      end
+      2: begin
+        address = CAPTURE_START;
+        reset_value = 64'h0008;
+        written_value = 64'h0001;
+      end
+      3: begin
+        address = COEF + 11'(2 * 126);
+        reset_value = 64'h0;
+        written_value = {32'h0, data};
+      end
+      default: begin
+        address = COEF + 11'(2 * 126 + 1);
+        write_coef_word(p, 126, COEF_KEPT);
+        reset_value = COEF_KEPT;
+        written_value = {data, COEF_KEPT[31:0]};
+        late_value = {data, 32'h0};
+        late_legal = 1'b1;
+      end
+    endcase
+    what = $sformatf("%s write to target %0d, DSP reset %0d cycles after its CRC word for %0d cycles at %0.3f ns", kind_names[kind], target, delay, width, dsp_period);
+
+    // the CRC word goes at the fourth rising mgmt_clk edge after the packet is queued
+    lock_cfg();
+    @(negedge mgmt_clk);
+    #0.1;
+    start = mgmt_cycle;
+    crc_time = $realtime - 0.1 + MGMT_PERIOD / 2.0 + 3.0 * MGMT_PERIOD;
+    build_packet(target, 1'b1, address, 1, {224'h0, data});
+    push_packet();
+    while ($realtime < crc_time)
+      @(negedge dsp_clk);
+    repeat (delay)
+      @(negedge dsp_clk);
+    dsp_rst_n = 1'b0;
+    repeat (width)
+      @(negedge dsp_clk);
+    dsp_rst_n = 1'b1;
+    release_cycle = mgmt_cycle;
+    await_taken();
+    if (rx_last_taken_cycle != start + 4)
+      fail($sformatf("%s: CRC word taken in management cycle %0d, planned %0d", what, rx_last_taken_cycle, start + 4));
+    await_response(response, 200, what);
+    check_response(response, target, 1'b1, address, 1, rx_last_taken_cycle);
+    status = response.header[18:16];
+    if (status !== STATUS_OK && status !== STATUS_RESET)
+      fail($sformatf("%s answered %s", what, status_name(status)));
+    while (mgmt_cycle < release_cycle + 4)
+      @(negedge mgmt_clk);
+    expect_silence(4, what);
+    unlock_cfg();
+
+    // what the write left behind
+    case (kind)
+      0: begin
+        read_register(TOP, MSE_CTRL, word);
+        value = {32'h0, word};
+      end
+      1: begin
+        read_register(target, SET_STATUS, word);
+        value = {32'h0, word};
+      end
+      2: begin
+        read_register(target, CAPTURE_STATUS, word);
+        value = {32'h0, word};
+      end
+      3: begin
+        expect_access(target, 1'b1, COEF + 11'(2 * 127 + 1), 1, {224'h0, 32'h7E7E_0000 | 32'(index)}, STATUS_OK, response);
+        read_coef_word(p, 127, value);
+        value[63:32] = '0;
+      end
+      default: begin
+        read_coef_word(p, 126, value);
+      end
+    endcase
+
+    // after a RESET answer a register holds its reset value and the SRAM word its old contents, or the new ones where
+    // the write was performed before the reset, because the SRAM is not reset. After an OK answer the write was
+    // performed before the reset, which cleared a register, or after the release.
+    kind_cases[kind]++;
+    if (status === STATUS_RESET) begin
+      kind_resets[kind]++;
+      legal = (value === reset_value || (kind == 4 && value === written_value));
+    end else begin
+      legal = (value === written_value || (late_legal && value === late_value) || (kind < 4 && value === reset_value));
+    end
+    if (!legal) begin
+      kind_wrong[kind]++;
+      if (kind_wrong[kind] <= 3)
+        $display("  %s: answered %s, then reads %0h", what, status_name(status), value);
+    end
+    if (kind < 3 && value !== reset_value) begin
+      kind_kept[kind]++;
+      @(negedge dsp_clk);
+      dsp_rst_n = 1'b0;
+      wait_dsp(8);
+      dsp_rst_n = 1'b1;
+      wait_mgmt(8);
+    end
+  endtask
+
+  task automatic reset_write_grid();
+    int index;
+    for (int kind = 0; kind < WRITE_KINDS; kind++) begin
+      kind_cases[kind] = 0;
+      kind_resets[kind] = 0;
+      kind_wrong[kind] = 0;
+      kind_kept[kind] = 0;
+    end
+
+    // two kinds at each point, so that every kind meets every delay at two widths or more
+    index = 0;
+    for (int delay = 0; delay <= 12; delay++) begin
+      for (int width = 3; width <= 8; width++) begin
+        reset_write_case((delay + width) % WRITE_KINDS, delay, width, index);
+        reset_write_case((delay + width + 2) % WRITE_KINDS, delay, width, index + 1);
+        index += 2;
+      end
+    end
+    for (int kind = 0; kind < WRITE_KINDS; kind++) begin
+      $display("reset_write at %0.3f ns: %s writes, %0d cases, %0d answered RESET, %0d left the written value", dsp_period, kind_names[kind], kind_cases[kind], kind_resets[kind], kind_kept[kind]);
+      if (kind_wrong[kind] > 0)
+        fail($sformatf("%s writes met by a DSP reset at %0.3f ns: %0d of %0d cases leave a value that their answer does not allow", kind_names[kind], dsp_period, kind_wrong[kind], kind_cases[kind]));
+    end
+  endtask
+
+  // the power-up order, then the grid at both grade periods
+  task automatic run_reset_write();
+    real periods [2];
+    watchdog_cycles = 150000;
+    power_up_resets();
+    wait_mgmt(40);
+    if (responses.size() != 0 || tx_state != 0) begin
+      fail($sformatf("%0d responses with no request after the power-up", responses.size()));
+      reset_receiver();
+    end
+    read_num_taps();
+    check_reset_values("after the power-up");
+    check_holding_registers("after the power-up");
+
+    // the run's own period, then the other grade's
+    periods[0] = dsp_period;
+    periods[1] = (dsp_period < 1.05) ? 1.111 : 1.0;
+    for (int i = 0; i < 2; i++) begin
+      @(negedge dsp_clk);
+      dsp_period = periods[i];
+      wait_dsp(20);
+      reset_write_grid();
+    end
+    dsp_period = periods[0];
+  endtask
+
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -2268,7 +2710,8 @@ module vdfe_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     check_codes();
-    if (!(test_name inside {"workload", "baud", "headroom", "reorder", "capture_idle", "framing", "mgmt_reset", "idle", "dsp_reset", "registers"})) begin
+    mgmt_clock_late = (test_name == "reset_write");
+    if (!(test_name inside {"workload", "baud", "headroom", "reorder", "capture_idle", "framing", "mgmt_reset", "idle", "dsp_reset", "registers", "mse_restart", "reset_write"})) begin
       fail($sformatf("unknown run %s", test_name));
       end_run();
     end
@@ -2361,6 +2804,24 @@ module vdfe_tb;
       @(run_go);
     if (test_name == "registers") begin
       run_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "mse_restart") begin
+      run_mse_restart();
+      end_run();
+    end
+  end
+
+  initial begin
+    while (!run_go)
+      @(run_go);
+    if (test_name == "reset_write") begin
+      run_reset_write();
       end_run();
     end
   end
