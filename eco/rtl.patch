@@ -9,7 +9,7 @@
    logic        finish;
    logic        store;
    logic [4:0]  store_pair;
-@@ -96,6 +98,19 @@
+@@ -97,6 +99,19 @@
    assign take = enable && !skip && square_valid && square_tag == pair;
    assign {low_carry, low_next} = {1'b0, sum_low} + 25'(square);
  
@@ -29,7 +29,7 @@
    always_ff @(posedge clk)
      if (rst || restart) begin
        pair <= 5'd0;
-@@ -110,13 +125,16 @@
+@@ -111,13 +126,16 @@
        store <= finish;
        carry <= 1'b0;
        sum_high <= sum_high + 11'(carry);

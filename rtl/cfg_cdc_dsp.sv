@@ -1,6 +1,7 @@
 module cfg_cdc_dsp (
   input  logic        clk,
   input  logic        rst,
+  input  logic        mgmt_in_reset,
 
   input  logic        req,
   input  logic [3:0]  req_target,
@@ -11,6 +12,8 @@ module cfg_cdc_dsp (
   output logic        ack,
   output logic [2:0]  ack_status,
   output logic [31:0] ack_rdata,
+  output logic        settling,
+  input  logic        settle_ack,
 
   output logic        access_valid,
   output logic [3:0]  access_target,
@@ -22,7 +25,8 @@ module cfg_cdc_dsp (
   input  logic [31:0] answer_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    CLEAR,
     SETTLE,
     IDLE,
     ACCESS,
@@ -31,6 +35,8 @@ module cfg_cdc_dsp (
 
   state_t state;
   logic   req_sync;
+  logic   settle_ack_sync;
+  logic   req_seen;
 
   sync_2ff u_req_sync (
     .clk (clk),
@@ -38,9 +44,18 @@ module cfg_cdc_dsp (
     .q   (req_sync)
   );
 
+  sync_2ff u_settle_ack_sync (
+    .clk (clk),
+    .d   (settle_ack),
+    .q   (settle_ack_sync)
+  );
+
+  // a management half in reset may hold any request, so none is taken
+  assign req_seen = req_sync && !mgmt_in_reset;
+
   // request fields, taken while req is up
   always_ff @(posedge clk)
-    if (state == IDLE && req_sync) begin
+    if (state == IDLE && req_seen) begin
       access_target <= req_target;
       access_write <= req_write;
       access_addr <= req_addr;
@@ -57,25 +72,35 @@ module cfg_cdc_dsp (
     end
 
   // handshake
-  // After a reset the request still up belongs to an abandoned access, so
-  // the half waits for it to fall. busy stays up until the half is idle
-  // again, which keeps busy and ack from changing in opposite directions.
+  // After a reset the half takes no request until the management half has
+  // answered settling with settle_ack, because a request raised before that
+  // half saw the reset belongs to an abandoned access. An acknowledgement
+  // left from an earlier reset must fall first. busy stays up until the
+  // half is idle again, which keeps busy and ack from changing in opposite
+  // directions.
   always_ff @(posedge clk)
     if (rst) begin
-      state <= SETTLE;
+      state <= CLEAR;
       busy <= 1'b1;
       ack <= 1'b0;
+      settling <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       access_valid <= 1'b0;
       case (state)
+        CLEAR:
+          if (!settle_ack_sync) begin
+            settling <= 1'b1;
+            state <= SETTLE;
+          end
         SETTLE:
-          if (!req_sync) begin
+          if (settle_ack_sync && !req_sync && !mgmt_in_reset) begin
+            settling <= 1'b0;
             busy <= 1'b0;
             state <= IDLE;
           end
         IDLE:
-          if (req_sync) begin
+          if (req_seen) begin
             busy <= 1'b1;
             access_valid <= 1'b1;
             state <= ACCESS;
@@ -92,7 +117,7 @@ module cfg_cdc_dsp (
             state <= IDLE;
           end
         default:
-          state <= SETTLE;
+          state <= CLEAR;
       endcase
     end
 

@@ -23,7 +23,9 @@ module cfg_cdc_mgmt
   input  logic        busy,
   input  logic        ack,
   input  logic [2:0]  ack_status,
-  input  logic [31:0] ack_rdata
+  input  logic [31:0] ack_rdata,
+  input  logic        settling,
+  output logic        settle_ack
 );
 
   typedef enum logic [1:0] {
@@ -35,6 +37,8 @@ module cfg_cdc_mgmt
   state_t state;
   logic   busy_sync;
   logic   ack_sync;
+  logic   settling_sync;
+  logic   dsp_down;
   logic   crossing_idle;
   logic   idle_seen;
   logic   idle_after_reset;
@@ -53,7 +57,18 @@ module cfg_cdc_mgmt
     .q   (ack_sync)
   );
 
+  sync_2ff u_settling_sync (
+    .clk (clk),
+    .d   (settling),
+    .q   (settling_sync)
+  );
+
   assign crossing_idle = !busy_sync && !ack_sync;
+
+  // The DSP half counts as down from the reset seen at the pin until it has
+  // settled, since the pin's synchronizer can release before that half is
+  // ready or even before it has been reset.
+  assign dsp_down = dsp_in_reset || settling_sync;
 
   // request fields
   // These are not reset, so a management reset cannot change them while the
@@ -68,7 +83,7 @@ module cfg_cdc_mgmt
 
   // handshake
   assign take_answer = state == REQUEST && ack_sync;
-  assign refuse = dsp_in_reset
+  assign refuse = dsp_down
                   && (state == WAIT || (state == IDLE && access_valid) || (state == REQUEST && !ack_sync));
 
   always_ff @(posedge clk)
@@ -80,17 +95,17 @@ module cfg_cdc_mgmt
       answer_valid <= take_answer || refuse;
       case (state)
         IDLE:
-          if (access_valid && !dsp_in_reset)
+          if (access_valid && !dsp_down)
             state <= WAIT;
         WAIT:
-          if (dsp_in_reset) begin
+          if (dsp_down) begin
             state <= IDLE;
           end else if (crossing_idle) begin
             req <= 1'b1;
             state <= REQUEST;
           end
         REQUEST:
-          if (ack_sync || dsp_in_reset) begin
+          if (ack_sync || dsp_down) begin
             req <= 1'b0;
             state <= IDLE;
           end
@@ -122,12 +137,21 @@ module cfg_cdc_mgmt
       idle_after_reset <= 1'b0;
     end else begin
       idle_seen <= crossing_idle;
-      if (dsp_in_reset)
+      if (dsp_down)
         idle_after_reset <= 1'b0;
       else if (idle_seen && crossing_idle)
         idle_after_reset <= 1'b1;
     end
 
-  assign settled = idle_after_reset || dsp_in_reset;
+  assign settled = idle_after_reset || dsp_down;
+
+  // settling answered
+  // Raised a cycle after req is down, so that the DSP half sees req low
+  // whenever it sees this high.
+  always_ff @(posedge clk)
+    if (rst)
+      settle_ack <= 1'b0;
+    else
+      settle_ack <= settling_sync && !req;
 
 endmodule

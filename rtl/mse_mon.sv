@@ -42,6 +42,7 @@ module mse_mon
   logic        finish;
   logic        store;
   logic [4:0]  store_pair;
+  logic        store_kept;
   logic [23:0] mean;
   logic [23:0] result [32];
   logic [31:0] result_valid;
@@ -132,16 +133,20 @@ module mse_mon
 
   // results
   // Values are not reset, the valid bit masks them until the first store.
+  // A restart changes the window in the cycle that it arrives, so a sum
+  // that would be stored in that cycle is dropped rather than shifted by
+  // the new window.
   assign mean = 24'({sum_high, sum_low} >> window);
+  assign store_kept = store && !restart;
 
   always_ff @(posedge clk)
-    if (store)
+    if (store_kept)
       result[store_pair] <= mean[23:0];
 
   always_ff @(posedge clk)
     if (rst)
       result_valid <= 32'd0;
-    else if (store)
+    else if (store_kept)
       result_valid[store_pair] <= 1'b1;
 
   assign read_data = result_valid[read_pair] ? {1'b1, 7'd0, result[read_pair]} : 32'd0;

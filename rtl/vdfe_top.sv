@@ -57,6 +57,7 @@ module vdfe_top (
   logic                  dsp_rst;
   logic                  mgmt_rst;
   logic                  dsp_in_reset;
+  logic                  mgmt_in_reset;
 
   logic [7:0]            sym_valid;
   logic [7:0][47:0]      sym_data;
@@ -102,6 +103,8 @@ module vdfe_top (
   logic [31:0]           cross_req_wdata;
   logic                  cross_busy;
   logic                  cross_ack;
+  logic                  cross_settling;
+  logic                  cross_settle_ack;
   logic [2:0]            cross_ack_status;
   logic [31:0]           cross_ack_rdata;
 
@@ -148,6 +151,13 @@ module vdfe_top (
     .rst_n     (dsp_rst_n),
     .scan_mode (scan_mode),
     .rst       (dsp_in_reset)
+  );
+
+  reset_sync u_rst_mgmt_in_dsp (
+    .clk       (dsp_clk),
+    .rst_n     (mgmt_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (mgmt_in_reset)
   );
 
   // port buses
@@ -275,12 +285,15 @@ module vdfe_top (
     .busy          (cross_busy),
     .ack           (cross_ack),
     .ack_status    (cross_ack_status),
-    .ack_rdata     (cross_ack_rdata)
+    .ack_rdata     (cross_ack_rdata),
+    .settling      (cross_settling),
+    .settle_ack    (cross_settle_ack)
   );
 
   cfg_cdc_dsp u_cfg_cdc_dsp (
     .clk           (dsp_clk),
     .rst           (dsp_rst),
+    .mgmt_in_reset (mgmt_in_reset),
     .req           (cross_req),
     .req_target    (cross_req_target),
     .req_write     (cross_req_write),
@@ -290,6 +303,8 @@ module vdfe_top (
     .ack           (cross_ack),
     .ack_status    (cross_ack_status),
     .ack_rdata     (cross_ack_rdata),
+    .settling      (cross_settling),
+    .settle_ack    (cross_settle_ack),
     .access_valid  (fabric_access_valid),
     .access_target (fabric_access_target),
     .access_write  (fabric_access_write),

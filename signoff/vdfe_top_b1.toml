@@ -53,7 +53,8 @@ reason = "outside pins, asserted at once and released through a synchronizer on 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc_mgmt.req", "u_cfg_cdc_dsp.busy", "u_cfg_cdc_dsp.ack"]
+from = ["u_cfg_cdc_mgmt.req", "u_cfg_cdc_dsp.busy", "u_cfg_cdc_dsp.ack", "u_cfg_cdc_dsp.settling",
+        "u_cfg_cdc_mgmt.settle_ack"]
 reason = "four-phase handshake levels, each through a two-flop synchronizer into the other clock"
 
 [[crossing]]
