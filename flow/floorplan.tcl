@@ -273,6 +273,20 @@ if {$level eq "top"} {
       lappend queue $inst
     }
   }
+  # a net that reaches the registers of two strips, such as a reset that is retimed in each, belongs to neither
+  set shared {}
+  foreach net [$block getNets] {
+    set regions {}
+    foreach term [$net getITerms] {
+      set region [[$term getInst] getRegion]
+      if {$region ne "NULL"} {
+        dict set regions [$region getName] 1
+      }
+    }
+    if {[dict size $regions] > 1} {
+      dict set shared [$net getName] 1
+    }
+  }
   set joined 0
   while {[llength $queue] > 0} {
     set next {}
@@ -281,6 +295,7 @@ if {$level eq "top"} {
       foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $strip_logic_fanout} continue
+        if {[dict exists $shared [$net getName]]} continue
         foreach other [$net getITerms] {
           set cell [$other getInst]
           if {[$cell getRegion] ne "NULL" || [[$cell getMaster] isBlock]} continue
