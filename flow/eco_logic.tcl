@@ -245,34 +245,34 @@ eco_figures hold
 legalize
 
 # count against B0
-set added_count 0
-set resized 0
-set moved 0
-set changed_insts {}
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} continue
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    incr added_count
-    dict set changed_insts $name 1
-    continue
+proc count_changes {} {
+  set added 0
+  set resized 0
+  set moved 0
+  set changed {}
+  foreach inst [$::block getInsts] {
+    if {[is_fill $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $::start $name]} {
+      incr added
+      dict set changed $name 1
+      continue
+    }
+    lassign [dict get $::start $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+      dict set changed $name 1
+    }
+    if {$location ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      incr moved
+      dict set changed $name 1
+    }
   }
-  lassign [dict get $start $name] master location
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    dict set changed_insts $name 1
-  }
-  if {$location ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
-    dict set changed_insts $name 1
-  }
+  set ::counts [format "instances against B0: %d moved (%.2f%% of %d placed), %d added, %d resized, %d removed" \
+    $moved [expr {100.0 * $moved / $::placed}] $::placed $added $resized [llength $::removed]]
+  return $changed
 }
-set counts [format "instances against B0: %d moved (%.2f%% of %d placed), %d added, %d resized, %d removed" \
-  $moved [expr {100.0 * $moved / $placed}] $placed $added_count $resized [llength $removed]]
-puts "eco: $counts"
-set file [open $reports.figures a]
-puts $file $counts
-close $file
+set changed_insts [count_changes]
 
 # wires
 # nets whose pins changed, or that reach a new, resized or moved cell, lose their wires and are routed again
@@ -298,7 +298,61 @@ global_route -end_incremental -congestion_report_file $reports.congestion
 set route_reports [file normalize $reports]
 detailed_route -output_drc $route_reports.drc -bottom_routing_layer $bottom_routing_layer \
   -top_routing_layer $top_routing_layer -verbose 1
+
+# routed slew
+# the slew repair above reads wires estimated from placement, and a new net that the router made longer can end
+# over the limit, so the routed wires are extracted and such nets get one more repair and route of their own
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics
+set routed_spef $reports.routed.spef
+write_spef $routed_spef
+foreach scene {ss ff} {
+  read_spef -corner $scene $routed_spef
+}
+eco_figures routed
+if {[sta::max_slew_violation_count] > 0} {
+  set routed_insts {}
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    dict set routed_insts [$inst getName] [list [[$inst getMaster] getName] [list {*}[$inst getLocation] [$inst getOrient]]]
+  }
+  set routed_nets {}
+  foreach net [$block getNets] {
+    dict set routed_nets [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+  repair_limits
+  legalize
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]}]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set cell [$inst getName]
+      if {![dict exists $routed_insts $cell] || [dict get $routed_insts $cell] ne
+          [list [[$inst getMaster] getName] [list {*}[$inst getLocation] [$inst getOrient]]]} {
+        set touched 1
+      }
+    }
+    if {!$touched} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $rerouted nets routed again for slew"
+  global_route -end_incremental -congestion_report_file $reports.slew_congestion
+  detailed_route -output_drc $route_reports.slew_drc -bottom_routing_layer $bottom_routing_layer \
+    -top_routing_layer $top_routing_layer -verbose 1
+}
 check_antennas -report_file $route_reports.antenna
+count_changes
+puts "eco: $counts"
+set file [open $reports.figures a]
+puts $file $counts
+close $file
 
 # fill, checks and extraction
 filler_placement -prefix FILLER_ $fill_cells
