@@ -18,6 +18,14 @@ the split sum's carry at a timeout and an ``MSE_CTRL`` write in the timeout's
 cycle, and noted that the patch alone does not show the pipeline behind the
 specification's c + 3.
 
+The settle handshake of the configuration crossing and the monitor's dropped
+store after a restart were reviewed by one reviewer who got the requirements,
+the plan, the changed RTL and the interface reference, and who simulated the
+cases it suspected, the crossing alone over 1,000 random runs at clock ratios
+from 1/120 to 120. That gave findings X1 to X3, of which X1 and X2 were present
+before the change. No request raised before the management half knew of a DSP
+reset was performed, no access was performed twice and no run deadlocked.
+
 The last column names the testbench run (a plusarg of the top-level testbench)
 or the run that covers each row; the runs are recorded in the run table of
 ``runs/README.rst``.
@@ -246,3 +254,40 @@ or the run that covers each row; the runs are recorded in the run table of
        integration notes state that software must know the stepping from the
        chip's own revision.
      - none (documented in the integration notes, section Steppings)
+   * - X1
+     - A ``COEF`` high-half write whose answer a short DSP reset destroys
+       before it crosses is answered RESET, yet its SRAM word holds the new
+       value, because the SRAMs are not reset (nominal clocks, a 0.5 ns pulse
+       39 to 46 ``dsp_clk`` edges after the CRC word).
+     - minor
+     - None in the logic: the access was performed before the reset, and only
+       the answer is lost. The status table and the integration notes say that
+       a ``COEF`` write answered RESET may have written its word, so software
+       rewrites the coefficients after a DSP reset.
+     - ``reset_write``, which holds every register to its reset value after a
+       RESET answer and accepts the SRAM word's old or new contents
+   * - X2
+     - With ``dsp_clk`` 5 to 17 times slower than ``mgmt_clk``, a management
+       reset while the DSP half's synchronizer holds the old request lets the
+       released management half raise a new request before the DSP half's
+       busy crosses, and the new request takes the old answer (``dsp_clk`` 30
+       and 40 ns, ``mgmt_clk`` 4 ns, 8 of 1,000 random runs of the crossing).
+     - minor
+     - None in the logic: it needs a clock ratio far from the product's. The
+       interface reference states that ``dsp_clk`` must be at least as fast as
+       ``mgmt_clk``.
+     - random runs of the crossing alone in the review, at ratios from 1/120
+       to 120; none failed with ``dsp_clk`` at most five times slower
+   * - X3
+     - The reset windows first given for the crossing held only when each
+       two-flop synchronizer took its shortest time. With one more edge in
+       each, an access at the ninth ``mgmt_clk`` edge after the release can be
+       refused, and ``cfg_rx_ready`` falls as late as the tenth and eleventh
+       edges. The two figures also counted cycles differently.
+     - minor
+     - The interface reference counts edges for both, with the longer
+       synchronizer times: RESET at the first six edges, served from the
+       tenth, and ``cfg_rx_ready`` 0 at two consecutive edges between the
+       seventh and the eleventh.
+     - 176 phase pairs of the review, and the same with one more edge in every
+       synchronizer

@@ -387,7 +387,11 @@ with the partitions, so the arrival is close to T + I.
 
 ``dsp_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Each is
 synchronized inside the block, and either domain can be reset while the other
-runs. ``mgmt_clk`` is asynchronous to ``dsp_clk``.
+runs. ``mgmt_rst_n`` must be low across at least three rising edges of
+``mgmt_clk``, also at power-up. A ``COEF`` write answered RESET may have
+written its SRAM word, so software writes the coefficients again after a DSP
+reset. ``mgmt_clk`` is asynchronous to ``dsp_clk``, which must be at least as
+fast as ``mgmt_clk`` (interface reference, section Top-level ports).
 
 Power
 -----
@@ -406,9 +410,9 @@ Test
 
 There are 36 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 4p to 4p + 3
 belong to partition p and hold 1,391 flops each. Chains 32 to 34 hold the top's
-``dsp_clk`` flops (776, 776 and 777) and chain 35 its ``mgmt_clk`` flops (850).
+``dsp_clk`` flops (778, 778 and 779) and chain 35 its ``mgmt_clk`` flops (853).
 The scan flops have only an inverted output, so a chain with an odd number of
-flops inverts: every partition chain and chain 34 do. Shift runs at 100 MHz with
+flops inverts: every partition chain and chains 34 and 35 do. Shift runs at 100 MHz with
 ``scan_en`` and ``scan_mode`` high; ``scan_mode`` also hands the reset pins
 straight to the logic. The reset synchronizer flops and the SRAMs are not
 scanned.

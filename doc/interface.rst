@@ -134,6 +134,13 @@ In the names below, P is the port number 0 to 7.
 Samples and residuals are 12-bit two's complement numbers. Decisions are 4-bit
 level indices v (0 to 15) of the PAM16 level 128v - 960.
 
+Timing is closed at 900 MHz on ``dsp_clk`` (1 GHz in the speed grade) and
+250 MHz on ``mgmt_clk``. Either clock may run slower, as long as ``dsp_clk`` is
+at least as fast as ``mgmt_clk``. Every signal between the two domains crosses
+through a handshake, but with ``dsp_clk`` several times slower than
+``mgmt_clk``, a management reset can let the first request after it take the
+answer of an access from before it.
+
 Decision vector
 ~~~~~~~~~~~~~~~
 
@@ -422,8 +429,11 @@ Status codes
        register or illegal write value
    * - 3
      - RESET
-     - the DSP domain was in reset when the access was made, or was reset while
-       the access was in flight
+     - the DSP domain was in reset, or its half of the crossing had not yet
+       settled after the release, when the access was made, or the domain was
+       reset while the access was in flight. Every register then holds its
+       reset value after the release, but a ``COEF`` high-half write in flight
+       may have written its SRAM word, which a reset leaves unchanged.
    * - 4
      - HEADER
      - header error
@@ -434,7 +444,8 @@ Status codes
    * - 6
      - TIMEOUT
      - 1024 consecutive ``mgmt_clk`` cycles pass with no word transferred
-       while a packet is incomplete, nothing is executed
+       while a packet is incomplete, nothing is executed. Words read back from
+       the replay buffer count as transferred.
 
 Execution
 ~~~~~~~~~
@@ -448,8 +459,9 @@ answered strictly in the order in which they arrive.
 
 ``cfg_rx_ready`` is 0 while a packet is executed or its response is sent, while
 the engine reads words back from its replay buffer, while the management domain
-is in reset, and after a reset until the crossing is idle (see `Resets`_).
-Otherwise it is 1, also while a packet is being received.
+is in reset, and after a reset of either domain until the crossing has been
+seen idle (see `Resets`_). Otherwise it is 1, also while a packet is being
+received.
 
 Framing after errors
 ~~~~~~~~~~~~~~~~~~~~
@@ -702,7 +714,9 @@ The monitor visits the pairs i = 0 to 31 in turn. For pair i it sums the square
 of residual q of port P over the next 2^W consecutive valid decision vectors of
 that port, as they leave the top, writes the result to ``MSE[i]`` and moves to
 pair i + 1. It skips the pairs of a quiet port, and drops a sum in progress when
-that port goes quiet, so that ``MSE[i]`` keeps its old value. A write to
+that port goes quiet, so that ``MSE[i]`` keeps its old value. The monitor leaves
+the pair of a quiet port after one cycle, three on a pair that it came to by
+completing a sum, and is then on pair 0 of the next port. A write to
 ``MSE_CTRL`` drops the sum in progress and restarts the monitor at pair 0 with
 the new settings. While enable is 0 the monitor stops and the results keep
 their values.
@@ -722,8 +736,8 @@ vector added in the 256th cycle is taken, the sum goes on and the count starts
 again. A vector that leaves the top in the 253rd cycle on the pair, with none
 added before it, therefore keeps the monitor on it. One that leaves a cycle
 later is added to no sum, not even when pair i + 1 belongs to the same port, and
-the sum is dropped. The pair of a quiet port is left at once, and the count
-starts at 0 on the next pair. While enable is 0 the count holds.
+the sum is dropped. On leaving the pair of a quiet port the count starts at 0 on
+the next pair. While enable is 0 the count holds.
 
 Feedback set layout
 -------------------
@@ -763,7 +777,8 @@ Low-power idle
 --------------
 
 Idle entry starts at the edge that first samples ``lpi_req[P]`` high while the
-port runs. A valid symbol sampled at that edge is still taken. From the next
+port runs. A valid symbol sampled at that edge is still taken, except at the
+first edge after a DSP reset (see `Resets`_). From the next
 edge on, the input is closed: every valid symbol is dropped and counted in
 ``DROP_COUNT[P]``. Every valid symbol offered is therefore either decided or
 counted.
@@ -773,9 +788,11 @@ lane, stops the port's clocks and raises ``lpi_quiet[P]``, at most 24 cycles
 after ``lpi_req[P]`` rose. ``decP_valid`` is 0 while the port is quiet.
 
 The wake starts at the edge that first samples ``lpi_req[P]`` low while the port
-is quiet. The clocks restart at that edge, and eight cycles later
-``lpi_quiet[P]`` falls and the input opens at the same edge. A symbol
-presented in the first cycle in which ``lpi_quiet[P]`` is low is taken. An
+is quiet (at the earliest the edge after the rise of ``lpi_quiet[P]``). The
+clocks restart at that edge, and eight cycles later ``lpi_quiet[P]`` falls and
+the input opens at the same edge. A symbol sampled at the edge at which
+``lpi_quiet[P]`` falls is dropped and counted. A symbol presented in the first
+cycle in which ``lpi_quiet[P]`` is low is taken. An
 entry always completes before a wake starts, and a wake completes before a new
 entry starts. The first symbols after the wake are decided with no history, as
 after a reset, but with the active feedback set.
@@ -798,22 +815,39 @@ domain keeps running. An access that is in flight when the DSP reset comes, or
 that is made while the DSP domain is in reset, is answered with RESET, exactly
 once, unless its answer had already reached the management half. The release of
 the DSP reset takes four or five edges of each clock to pass the synchronizers.
-A symbol sampled at one of the first four ``dsp_clk`` edges after ``dsp_rst_n``
-rises is dropped, and every symbol from the sixth edge on is taken. An access
-that reaches the management half of the crossing within four ``mgmt_clk``
-cycles after ``dsp_rst_n`` rises is answered with RESET, and one that reaches
-it from the sixth cycle on is served. In the cycle between, the synchronizer
-decides, and the access is answered exactly once either way.
+A symbol sampled at one of the first five ``dsp_clk`` edges after ``dsp_rst_n``
+rises is dropped, one at the sixth edge may be, and every symbol from the
+seventh edge on is taken. ``lpi_req`` is first sampled at the edge at which the
+top input register first runs after the release (the fifth or sixth), whose
+symbol is dropped uncounted.
+
+After the release the DSP half of the crossing takes no request until the
+management half has answered its settle handshake, which the management half
+does only once it has seen the reset and lowered any request raised before it.
+Until then every access is answered with RESET and none is performed. At the
+nominal clocks, counting ``mgmt_clk`` edges after ``dsp_rst_n`` rises, an access
+that reaches the management half of the crossing at one of the first six edges
+is answered with RESET, and one that reaches it from the tenth edge on is
+served. At the seventh to ninth edges the synchronizers decide, and the access
+is answered exactly once either way. Once the handshake is done,
+``cfg_rx_ready`` is 0 for two ``mgmt_clk`` cycles until the crossing has been
+seen idle, at two consecutive edges between the seventh and the eleventh.
 
 A management reset (``mgmt_rst_n`` low) resets the packet engine and the
-management half of the crossing. A packet being received or executed is
-abandoned without a response, and a response being sent is cut off.
-``cfg_tx_valid`` and ``cfg_rx_ready`` are 0 during the reset. The DSP half of
-the crossing is not reset by it. After the release, ``cfg_rx_ready`` stays 0
-until any access still in flight at the DSP half has finished and its answer
-has been dropped. No answer to a request from before the reset is ever sent.
-The first word accepted after the release is taken as a header in the normal
-state. The datapath, the idle sequencing and the monitor are unaffected.
+management half of the crossing. The reset takes hold at the third ``mgmt_clk``
+edge after the pin falls, and the engine runs on until then, so words
+transferred up to that edge belong to before the reset. ``mgmt_rst_n`` must be
+low across at least three rising edges of ``mgmt_clk``, also at power-up, where
+the management half is only reset once its clock runs. A packet being received
+or executed is abandoned without a response, and a response being sent is cut
+off. From the third edge on, ``cfg_tx_valid`` and ``cfg_rx_ready`` are 0 until
+the release. The DSP half of the crossing is not reset by it, but takes no new
+request while it sees ``mgmt_rst_n`` low through its own synchronizer. After the
+release, ``cfg_rx_ready`` stays 0 until any access still in flight at the DSP
+half has finished and its answer has been dropped. No answer to a request made
+before the third edge is sent after it. The first word accepted after the
+release is taken as a header in the normal state. The datapath, the idle
+sequencing and the monitor are unaffected.
 
 Response times
 --------------
@@ -840,7 +874,8 @@ Response times
      - 12 ``dsp_clk`` cycles, exactly
 
 No access ever waits on symbol traffic. The packet bound follows from the
-access bound with two synchronizer crossings each way per access.
+access bound with two synchronizer crossings each way per access, and holds
+with ``dsp_clk`` at 900 MHz or above and ``mgmt_clk`` at 250 MHz or below.
 
 Requests that meet
 ------------------
@@ -857,7 +892,7 @@ accesses concerned touch separate state and their order is free.
    * - Case
      - Outcome
    * - ``COEF`` read or high-half write while a set is being read into the
-       shadow bank
+       shadow bank (only with ``dsp_clk`` slower than nominal)
      - waits until the set read ends (at most 21 cycles), then is performed and
        answered OK within the partition bound. The shadow bank gets the
        contents from before the write. A low-half write only loads the holding
@@ -885,13 +920,18 @@ accesses concerned touch separate state and their order is free.
        commits on the first symbol after the wake, and its ordering change
        invalidates nothing further.
    * - ``CAPTURE_START`` while the port is closed or quiet
-     - the capture runs and takes the first 256 valid symbols after the wake
+     - the capture takes the next 256 valid vectors at the partition output,
+       those still draining first and then the symbols after the wake
    * - ``lpi_idle`` rising while a capture runs
      - the capture ends with the idle bit set
    * - ``SYMBOL_COUNT``, ``DROP_COUNT`` or ``MSE`` read while it changes
      - the order is free, the value read is the one before or after the change
    * - ``MSE_CTRL`` write while a sum is in progress
      - the sum is dropped and the monitor restarts at pair 0
+   * - ``MSE_CTRL`` write that takes effect in one of the two cycles after the
+       last vector of pair i is added, before that sum is stored
+     - the completed sum is dropped, not stored with the new window, and
+       ``MSE[i]`` keeps its old value
    * - (B1) a port's valid vector added in the cycle in which its pair's
        timeout would fall
      - the vector is taken and the count of cycles starts again, the monitor

@@ -329,25 +329,42 @@ taken from the last plain flop. No flop outside the synchronizers has an
 asynchronous reset, and the output of the asynchronous stage never reaches logic
 as a synchronous reset, because its assertion is not timed against the clock.
 The DSP reset reaches each partition through one more register near it, as the
-partition's ``rst`` pin. The top input registers, whose data enters the
-partition one edge later, leave reset one edge earlier, so the first symbol
-after the release finds the partition already out of reset. In ``scan_mode`` the
-reset pin drives the resets directly, so that test controls them.
+partition's ``rst`` pin. The partition retimes it once more for each gated
+domain, so its datapath leaves reset one edge after the first symbol that the
+top input registers take after the release, and that symbol is dropped. In
+``scan_mode`` the reset pin drives the resets directly, so that test controls
+them.
 
 A DSP reset alone clears the datapath, the set controllers, the captures, the
 idle sequencers, the monitor, the fabric and the DSP half of the crossing. The
 DSP reset is also synchronized into the management domain as
 ``dsp_in_reset`` (asynchronous assertion from ``dsp_rst_n``, synchronous release
-on ``mgmt_clk``, then two plain flops). While it is 1, an access waiting in the
-management half completes with RESET and new accesses to any target complete
-with RESET at once. The packet engine is not reset. Without this, the engine
-would wait forever for an acknowledge that the reset destroyed.
+on ``mgmt_clk``, then two plain flops). The packet engine is not reset. Without
+this, the engine would wait forever for an acknowledge that the reset
+destroyed.
+
+Each half sees the other's reset two or three of its own edges late, so the
+DSP half settles with a handshake of its own before it takes a request. After
+its reset it waits until the management half's ``settle_ack`` is low, raises
+``settling`` and waits until ``settle_ack`` is high and ``req`` is low. The
+management half counts the DSP domain as down while ``dsp_in_reset`` or its
+synchronized copy of ``settling`` is 1. While it is down, an access waiting in
+the management half completes with RESET, a request that is up is lowered, and
+new accesses to any target complete with RESET at once. ``settle_ack`` follows
+``settling`` one cycle after ``req`` is low. A request raised before the
+management half knew of the reset is therefore always lowered and answered with
+RESET, and never performed after the release, whatever the pulse width and the
+ratio of the clocks.
 
 A management reset alone clears the packet engine and the management half of
 the crossing, and abandons a packet in progress without a response. The DSP half
 is not reset by it. It finishes an access in flight and raises its acknowledge.
 The reset management half has lowered its request, and the DSP half then
-lowers the acknowledge and the answer is dropped. ``cfg_rx_ready`` stays 0 until
+lowers the acknowledge and the answer is dropped. ``mgmt_rst_n`` is also
+synchronized into the DSP domain as ``mgmt_in_reset``, and while it is 1 the DSP
+half takes no request and does not leave its settle state, because a
+management half that has not yet been reset, such as one whose clock starts
+after the DSP release, can hold any request. ``cfg_rx_ready`` stays 0 until
 the synchronized acknowledge and busy both read 0, so an old answer can never be
 taken for a new request. The datapath, the idle sequencing and the monitor keep
 running.
