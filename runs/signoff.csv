@@ -59,73 +59,73 @@ vdfe_top,bench_latency_cycles,12
 vdfe_top,bench_quiet_end_ns,32642
 vdfe_top,bench_quiet_start_ns,32197
 vdfe_top,bench_symbols_per_kcycle,1000
-vdfe_top,cell_area_um2,3144.32
+vdfe_top,cell_area_um2,3159.33
 vdfe_top,core_area_um2,113350
 vdfe_top,die_area_um2,114810
-vdfe_top,excepted_endpoints,398
+vdfe_top,excepted_endpoints,414
 vdfe_top,exceptions,16
-vdfe_top,hold_slack_ns,0.005544
+vdfe_top,hold_slack_ns,0.004937
 vdfe_top,max_delays_ns,1.111
 vdfe_top,period_ns,1.111
-vdfe_top,power_mw,152.485
-vdfe_top,setup_slack_ns,0.104498
-vdfe_top,synth_cells,11653
-vdfe_top,timed_endpoints,15527
-vdfe_top,wire_length_um,387576
+vdfe_top,power_mw,152.305
+vdfe_top,setup_slack_ns,0.088492
+vdfe_top,synth_cells,11666
+vdfe_top,timed_endpoints,15569
+vdfe_top,wire_length_um,389416
 vdfe_top_1ghz,bench_full_end_ns,29750
 vdfe_top_1ghz,bench_full_start_ns,29350
 vdfe_top_1ghz,bench_latency_cycles,12
 vdfe_top_1ghz,bench_quiet_end_ns,31678
 vdfe_top_1ghz,bench_quiet_start_ns,31278
 vdfe_top_1ghz,bench_symbols_per_kcycle,1000
-vdfe_top_1ghz,cell_area_um2,3126.01
+vdfe_top_1ghz,cell_area_um2,3115.78
 vdfe_top_1ghz,core_area_um2,113350
 vdfe_top_1ghz,die_area_um2,114810
-vdfe_top_1ghz,excepted_endpoints,400
+vdfe_top_1ghz,excepted_endpoints,416
 vdfe_top_1ghz,exceptions,16
-vdfe_top_1ghz,hold_slack_ns,0.00613
+vdfe_top_1ghz,hold_slack_ns,0.007695
 vdfe_top_1ghz,max_delays_ns,1
 vdfe_top_1ghz,period_ns,1
-vdfe_top_1ghz,power_mw,170.725
-vdfe_top_1ghz,setup_slack_ns,0.047451
-vdfe_top_1ghz,synth_cells,11640
-vdfe_top_1ghz,timed_endpoints,15528
-vdfe_top_1ghz,wire_length_um,382210
+vdfe_top_1ghz,power_mw,170.614
+vdfe_top_1ghz,setup_slack_ns,0.040442
+vdfe_top_1ghz,synth_cells,11672
+vdfe_top_1ghz,timed_endpoints,15570
+vdfe_top_1ghz,wire_length_um,391789
 vdfe_top_b0,bench_full_end_ns,30660
 vdfe_top_b0,bench_full_start_ns,30215
 vdfe_top_b0,bench_latency_cycles,12
 vdfe_top_b0,bench_quiet_end_ns,32642
 vdfe_top_b0,bench_quiet_start_ns,32197
 vdfe_top_b0,bench_symbols_per_kcycle,1000
-vdfe_top_b0,cell_area_um2,3257.92
+vdfe_top_b0,cell_area_um2,3222.63
 vdfe_top_b0,core_area_um2,113350
 vdfe_top_b0,die_area_um2,114810
-vdfe_top_b0,excepted_endpoints,398
+vdfe_top_b0,excepted_endpoints,414
 vdfe_top_b0,exceptions,16
-vdfe_top_b0,hold_slack_ns,0.007313
+vdfe_top_b0,hold_slack_ns,0.007058
 vdfe_top_b0,max_delays_ns,1.111
 vdfe_top_b0,period_ns,1.111
-vdfe_top_b0,power_mw,153.579
-vdfe_top_b0,setup_slack_ns,0.104492
-vdfe_top_b0,synth_cells,11653
-vdfe_top_b0,timed_endpoints,15527
-vdfe_top_b0,wire_length_um,388554
+vdfe_top_b0,power_mw,153.172
+vdfe_top_b0,setup_slack_ns,0.086905
+vdfe_top_b0,synth_cells,11666
+vdfe_top_b0,timed_endpoints,15569
+vdfe_top_b0,wire_length_um,389964
 vdfe_top_b1,bench_full_end_ns,30660
 vdfe_top_b1,bench_full_start_ns,30215
 vdfe_top_b1,bench_latency_cycles,12
 vdfe_top_b1,bench_quiet_end_ns,32642
 vdfe_top_b1,bench_quiet_start_ns,32197
 vdfe_top_b1,bench_symbols_per_kcycle,1000
-vdfe_top_b1,cell_area_um2,3279.96
+vdfe_top_b1,cell_area_um2,3250.25
 vdfe_top_b1,core_area_um2,113350
 vdfe_top_b1,die_area_um2,114810
-vdfe_top_b1,excepted_endpoints,400
+vdfe_top_b1,excepted_endpoints,416
 vdfe_top_b1,exceptions,16
-vdfe_top_b1,hold_slack_ns,0.007313
+vdfe_top_b1,hold_slack_ns,0.007058
 vdfe_top_b1,max_delays_ns,1.111
 vdfe_top_b1,period_ns,1.111
-vdfe_top_b1,power_mw,153.616
-vdfe_top_b1,setup_slack_ns,0.104294
-vdfe_top_b1,synth_cells,11650
-vdfe_top_b1,timed_endpoints,15544
-vdfe_top_b1,wire_length_um,389987
+vdfe_top_b1,power_mw,153.211
+vdfe_top_b1,setup_slack_ns,0.086736
+vdfe_top_b1,synth_cells,11749
+vdfe_top_b1,timed_endpoints,15586
+vdfe_top_b1,wire_length_um,392048
