@@ -714,6 +714,116 @@ GT2S ran on the tree that was then committed as 34d270c.
      - \-
      - \-
      - `idle-power-ss.rst`_
+   * - K1
+     - every top, 13047d3
+     - GDS; the grade top fails finish setup
+     - -75.8 (grade)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-mend.rst`_
+   * - K2
+     - vdfe_top_1ghz, f63ce5c
+     - GDS
+     - +52.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-mend.rst`_
+   * - K3
+     - vdfe_top_b1, f63ce5c
+     - GDS; finish fails one pin at 78.5 ps slew
+     - +96.4
+     - \-
+     - +7.2
+     - \-
+     - \-
+     - \-
+     - `top-mend.rst`_
+   * - K4
+     - vdfe_top_b1, 912d4d7
+     - GDS
+     - +96.4
+     - \-
+     - +7.2
+     - \-
+     - 0
+     - 3,250.2
+     - `top-mend.rst`_
+   * - KS1 to KS3
+     - vdfe_port, vdfe_port_b0, vdfe_port_1ghz
+     - sign-off, release bars: PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-mend.rst`_
+   * - KT1
+     - vdfe_top, 13047d3
+     - sign-off --record: PASS
+     - +88.5
+     - 0
+     - +4.9
+     - \-
+     - 0
+     - 3,159.3
+     - `top-mend.rst`_
+   * - KT2
+     - vdfe_top_b0, 13047d3
+     - sign-off --record: PASS
+     - +86.9
+     - 0
+     - +7.1
+     - \-
+     - 0
+     - 3,222.6
+     - `top-mend.rst`_
+   * - KT3
+     - vdfe_top_1ghz, f63ce5c
+     - sign-off --record: PASS
+     - +40.4
+     - 0
+     - +7.7
+     - \-
+     - 0
+     - 3,115.8
+     - `top-mend.rst`_
+   * - KT4
+     - vdfe_top_b1, 912d4d7
+     - sign-off --record: PASS (a first run without the B1 bench copy failed)
+     - +86.7
+     - 0
+     - +7.1
+     - \-
+     - 0
+     - 3,250.3
+     - `top-mend.rst`_
+   * - KC1
+     - every top, 912d4d7
+     - own checks without sign-off inputs: all passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-mend.rst`_
+   * - IS2
+     - every configuration, 912d4d7
+     - idle power at SS, A0 7.44%, B0 7.46%, grade 7.44%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `idle-power-ss.rst`_
 
 .. _sizing.rst: sizing.rst
 .. _port-placement.rst: port-placement.rst
@@ -741,6 +851,7 @@ GT2S ran on the tree that was then committed as 34d270c.
 .. _release-rs4.rst: release-rs4.rst
 .. _b1-eco.rst: b1-eco.rst
 .. _idle-power-ss.rst: idle-power-ss.rst
+.. _top-mend.rst: top-mend.rst
 
 The layout pictures ``vdfe_port.png``, ``vdfe_top.png``,
 ``vdfe_port_1ghz.png``, ``vdfe_top_1ghz.png`` and ``vdfe_top_b1.png`` are

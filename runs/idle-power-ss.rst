@@ -112,11 +112,42 @@ inputs:
 A power report cut after its header fails with ``no Total row``, and an SRAM
 count line without its number with ``unreadable line``.
 
+IS2: release 1.3's layouts
+--------------------------
+
+After the mend of the top's logic (``top-mend.rst``) every top was laid out
+again. IS2 ran the same check on the new layouts, with the parasitics of the
+record runs KT1 to KT3 and the partitions' runs KS1 to KS3, at
+``THREADS=4``, 11 to 12 minutes each. The B1 top was measured in RS5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - A0
+     - B0
+     - 1 GHz grade
+   * - standard cells, full load, SS / TT
+     - 99.83 / 118.47 mW
+     - 100.59 / 119.34 mW
+     - 112.87 / 133.34 mW
+   * - standard cells, all ports quiet, SS / TT
+     - 7.43 / 4.14 mW
+     - 7.50 / 4.15 mW
+     - 8.39 / 4.58 mW
+   * - quiet over full load at SS (limit 15%)
+     - 7.44%
+     - 7.46%
+     - 7.44%
+   * - the same at TT, not judged
+     - 3.49%
+     - 3.47%
+     - 3.43%
+
 Not measured
 ------------
 
-The 1 GHz grade (``make idle-power-1ghz``) and B1 (``make idle-power-b1``) now
-read the SS Liberty and SS parasitics too, but neither was run at SS. Their
-ratios of 3.47% (GC1 and FC1) are TT figures until they are. Glitch power is
-not counted, because the workload runs without cell delays. The SRAM power
-is an estimate, as stated above.
+IS1 did not measure the grade or B1; IS2 and RS5 did, on release 1.3's
+layouts. Glitch power is not counted, because the workload runs without cell
+delays. The SRAM power is an estimate, as stated above.

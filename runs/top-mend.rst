@@ -198,7 +198,9 @@ RS5 repeats all of this from a clean checkout with the final testbench.
 Not checked
 -----------
 
-The B1 top's idle power and the full own checks with the final testbench are
+The B1 ECO's hold repair added 60 of its 75 hold buffers in the west and east
+strips, away from the change (``vdfe_top_b1_eco.png``); the ends that it
+repaired there were not traced. The B1 top's idle power and the full own checks with the final testbench are
 left to RS5. The power-up case of ``reset_write`` rests on one seed, and no
 random start gave a phantom request that a register shows, so its register
 check is weak evidence alone. The crossing's metastability was modelled only
