@@ -17,24 +17,19 @@ Sign-off
 --------
 
 Sign-off is the ``signoff`` command, and a level is signed off only by a
-SIGNOFF PASS. Release 1.2 is commit 443b012: ``make signoff`` from a clean
-checkout of it (run RS4) ran the sign-off command with the release bars on both
-steppings and on the 1 GHz grade, six configurations, and every one passed.
-The layouts of both steppings in it are byte for byte those of release 1.1,
-whose figures below stand for them. Release 1.1 is commit f1ee039: ``make
-signoff`` from a clean checkout of it (run RS3) rebuilt both steppings and ran
-the sign-off command
-with the release bars on all four configurations, and every one passed: the
-A0 partition (record SO4) and the B0 partition (record SB2), whose layouts are
-byte for byte release 1.0's, and the A0 and B0 tops (records ST5 and TB4),
-whose clock trunk and hold cells were rebuilt at their causes
-(``runs/top-recovery.rst``). Release 1.0 is commit e121345 (run RS2) and stays
-buildable from that commit; it signed off three configurations and left the B0
-top SIGNOFF OPEN on a tool row that release 1.1 no longer needs. DRC and LVS
-are judged by the sign-off command on the windows of the die that it draws in
-each run, and passed in every whole run of every level. The B1 top passed its
-own whole sign-off runs (record FS1, and FS2 under the release bars) and every
-own check of the B0 top (FC1), but no release run has yet covered it.
+SIGNOFF PASS. Release 1.3 is commit 3a615da: ``make signoff`` from a clean
+checkout of it (run RS5) ran the sign-off command with the release bars on
+both steppings, the 1 GHz grade and B1, seven configurations, and every one
+passed, as did every own check. Release 1.3 mends two defects of the
+top's logic in every stepping and the grade, the monitor's store after an
+``MSE_CTRL`` write and the crossing's view of a DSP reset
+(``runs/top-mend.rst``), so every top was laid out again; the partitions'
+layouts are those of release 1.1. The top figures below are those of the
+record runs KT1 (A0), KT2 (B0), KT3 (grade) and KT4 (B1), and the partition
+figures those of SO4 and SB2 on the same partition layouts. Releases 1.2
+(commit 443b012), 1.1 (f1ee039) and 1.0 (e121345) carry both defects. DRC and
+LVS are judged by the sign-off command on the windows of the die that it draws
+in each run, and passed in every whole run of every level.
 
 .. list-table::
    :header-rows: 1
@@ -46,20 +41,20 @@ own check of the B0 top (FC1), but no release run has yet covered it.
      - B0 partition
      - B0 top
    * - verdict
-     - PASS, release bars (RS3)
-     - PASS, release bars (RS3)
-     - PASS, release bars (RS3)
-     - PASS, release bars (RS3)
+     - PASS, release bars (RS5)
+     - PASS, release bars (RS5)
+     - PASS, release bars (RS5)
+     - PASS, release bars (RS5)
    * - setup slack, SS, 5% OCV
      - +39.8 ps (SO4)
-     - +104.5 ps (ST5)
+     - +88.5 ps (KT1)
      - +39.8 ps (SB2)
-     - +104.5 ps (TB4)
+     - +86.9 ps (KT2)
    * - hold slack, FF
      - +11.5 ps (SO4)
-     - +5.5 ps (ST5)
+     - +4.9 ps (KT1)
      - +8.2 ps (SB2)
-     - +7.3 ps (TB4)
+     - +7.1 ps (KT2)
    * - hold uncertainty, transition limit
      - 5 ps, 100 ps
      - 5 ps, 100 ps
@@ -67,22 +62,23 @@ own check of the B0 top (FC1), but no release run has yet covered it.
      - 10 ps, 75 ps on data paths, 100 ps on the clock tree
    * - static IR drop (limit 0.4% / 1.6%)
      - 0.24% (SO4)
-     - 1.39% (ST5)
+     - 1.39% (KT1)
      - 0.26% (SB2)
-     - 1.40% (TB4)
+     - 1.40% (KT2)
    * - power, full load, TT
      - 17.7 mW (SO4)
-     - 152.5 mW (ST5)
+     - 152.3 mW (KT1)
      - 17.8 mW (SB2)
-     - 153.6 mW (TB4)
+     - 153.2 mW (KT2)
 
 Flat timing across both levels, an own check, passes at SS and FF in both
-steppings: setup +37.6 ps and hold +6.3 ps in A0, and setup +37.6 ps and hold
-+4.8 ps with 10 ps of hold uncertainty in B0 (RS3), with the clock skew,
+steppings: setup +37.6 ps and hold +5.5 ps in A0, and setup +37.6 ps and hold
++7.2 ps with 10 ps of hold uncertainty in B0 (KC1), with the clock skew,
 insertion delay and the T, I and window budgets of the specification. On the
 routed netlists of both levels the testbench's workload measures a latency of
-12 cycles and a standard-cell power with all ports quiet of 3.48% of full load
-in A0 and 3.46% in B0 (RS3), against 13 cycles and 15%.
+12 cycles, and a standard-cell power with all ports quiet, at SS, 0.63 V and
+100 C, of 7.44% of full load in A0 and 7.46% in B0 (RS5), against 13 cycles
+and 15%. At TT the ratio is about 3.5%.
 
 1 GHz grade
 -----------
@@ -94,7 +90,7 @@ placement, rows, channels, power grid and clock-tree structure
 and layouts are its own. Its configurations are ``vdfe_port_1ghz`` and
 ``vdfe_top_1ghz``, and ``make handoff`` puts its views in
 ``build/handoff/1ghz/``, named as A0's. Both levels are SIGNOFF PASS under
-the release bars (RS4, records GP2 and GT2S).
+the release bars (RS5, records GP2 and KT3).
 
 .. list-table::
    :header-rows: 1
@@ -119,29 +115,29 @@ the release bars (RS4, records GP2 and GT2S).
      - +39.8 / +11.5 ps (SO4)
      - +12.0 / +8.0 ps (GP2)
    * - setup / hold, top
-     - +104.5 / +5.5 ps (ST5)
-     - +47.5 / +6.1 ps (GT2S)
+     - +88.5 / +4.9 ps (KT1)
+     - +40.4 / +7.7 ps (KT3)
    * - power, full load, TT, partition / block
-     - 17.7 / 152.5 mW (SO4, ST5)
-     - 19.9 / 170.7 mW (GP2, GT2S)
-   * - standard-cell power, all ports quiet, over full load
-     - 3.48% (RS3)
-     - 3.47%, 4.63 of 133.46 mW (GC1)
+     - 17.7 / 152.3 mW (SO4, KT1)
+     - 19.9 / 170.6 mW (GP2, KT3)
+   * - standard-cell power, all ports quiet, over full load, SS
+     - 7.44% (RS5)
+     - 7.44% (RS5)
    * - SLVT share of the block's cells
      - 1.59% (RS3)
      - 5.74% (GC1)
    * - static IR drop, partition / top (limits 0.4% / 1.6%)
-     - 0.24% / 1.39% (SO4, ST5)
-     - 0.33% / 1.56% (GP2, GT2S)
+     - 0.24% / 1.39% (SO4, KT1)
+     - 0.33% / 1.56% (GP2, KT3)
    * - T / I, worst, SS
-     - 199 / 176 ps (RS3)
-     - 230 / 178 ps (GC1)
+     - 203 / 177 ps (KC1)
+     - 229 / 178 ps (KC1)
    * - top's ``dsp_clk`` reference arrival, late at SS / early at FF
-     - 415.7 / 221.0 ps (RS3)
-     - 437.7 / 234.6 ps (GC1)
+     - 424.0 / 225.7 ps (RS5)
+     - 443.3 / 239.3 ps (RS5)
    * - top's ``mgmt_clk`` reference arrival, late at SS / early at FF
-     - 163.2 / 85.8 ps (RS3)
-     - 169.2 / 89.7 ps (GC1)
+     - 168.2 / 90.3 ps (RS5)
+     - 163.0 / 85.7 ps (RS5)
    * - partition's ``dsp_clk`` reference arrival, late at SS / early at FF
      - 192.2 / 95.7 ps (RS3)
      - 195.1 / 97.5 ps (GC1)
@@ -178,8 +174,9 @@ results updated in B1. ``TOP_ID`` is 0xD7 in every stepping, so software must
 know the stepping from the chip's own revision. The pins, the LEF and the
 partition (B0's, its views handed off again in ``build/handoff/b1/``) are
 unchanged, and the top's timing views differ from B0's by the ECO's few
-hundred cells. The ECO added 431 cells to the B0 top, removed 187 and moved
-none (run F2); its sign-off timing equals B0's within 0.2 ps (record FS1).
+hundred cells. The ECO added 495 cells to the B0 top, resized 18, removed 187
+and moved one (run K4); its sign-off setup is 0.2 ps under B0's and its hold
+equal (records KT2 and KT4).
 
 Hold cells of the top. The flow keeps the platform's dont-use list, which
 leaves every cell of fractional drive strength (the names with ``xp``) out of
@@ -187,11 +184,12 @@ synthesis and repair, to ease routing congestion. The top's hold repair alone
 may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, because each hold
 cell drives one short net: they give 13 to 37 ps for 0.058 to 0.102 um2, where
 a ``BUFx2`` gives 10 to 14 ps for 0.073. With them, and with the repair no
-longer padding ends that already meet its margin, the A0 top has 1,355 hold
-cells, 3.35% of its cell area (4,189 and 10.37% in release 1.0), and the B0
-top 2,736, 6.62%, under the 8% that B0 allows (7.39% in release 1.0, when the
-ECO changed A0's hold buffers to ``HB1xp67``; it no longer does). DRC and LVS
-passed with these cells in every sign-off run of both tops (ST5, TB4, RS3).
+longer padding ends that already meet its margin, the A0 top has 1,393 hold
+cells, 3.52% of its cell area (4,189 and 10.37% in release 1.0), and the B0
+top 2,192, 5.38%, under the 8% that B0 allows (KC1; 7.39% in release 1.0, when
+the ECO changed A0's hold buffers to ``HB1xp67``, which it no longer does).
+DRC and LVS passed with these cells in every sign-off run of both tops (KT1,
+KT2, RS5).
 The partition's hold cells are as in release 1.0.
 
 Transition limits. Data nets are held to 75 ps in B0 at both levels, and the
@@ -201,14 +199,12 @@ as well. The B0 top's constraints, the hand-off files among them, state the two
 limits as ``set_max_transition 100`` on the design and
 ``set_max_transition -data_path 75`` on every clock. The sign-off command's
 timer counts every pin of a propagated clock as a data-path pin, so it holds
-the top's clock network to 75 ps too, and since release 1.1 the network meets
-that: the partition trunk, rebuilt with a repeater halfway up its spine and a
-buffer for each branch of its fork and of each row, reaches 47.1 ps at SS,
-43.8 at TT and 42.7 at FF at its worst pin, ``u_port7/dsp_clk``, and the
-register tree 58.3 ps at SS (T4, the layout of ST5 and TB4). Release 1.0's
-trunk reached 85.9 ps at ``clkbuf_trunk_middle/A``. A timer that applies
-``-data_path`` limits to clock pins, as the sign-off command's does, therefore
-finds nothing over 75 ps in either stepping.
+the top's clock network to 75 ps too, and the network meets that in both
+steppings: the electrical check of the B0 top passed in KT2 and RS5. Since
+release 1.1 the partition trunk has a repeater halfway up its spine and a
+buffer for each branch of its fork and of each row; on release 1.1's layout
+its worst pin, ``u_port7/dsp_clk``, read 47.1 ps at SS and the register tree
+58.3 ps (T4). The per-pin figures were not read again on release 1.3's layout.
 
 Obligations of the chip
 -----------------------
@@ -217,12 +213,12 @@ The block's sign-off figures hold only if the chip provides the following.
 
 - Supply feed. The chip's M8 straps must cross the block at a pitch of at most
   20 um, with a via to every M7 strap of each supply at every crossing. The
-  top's IR drop of 1.39% (ST5) was computed with exactly those feed points, 540
+  top's IR drop of 1.39% (KT1) was computed with exactly those feed points, 540
   for ``VDD`` and 510 for ``VSS``.
 - Clock arrival. The port budgets count from the mean clock arrival at the
   block's port registers, not from the clock pin. At the top that arrival is
-  415.7 ps after ``dsp_clk`` late at SS and 221.0 ps early at FF, and 163.2 and
-  85.8 ps after ``mgmt_clk`` (run RS3). The registers that drive ``sym*`` and
+  424.0 ps after ``dsp_clk`` late at SS and 225.7 ps early at FF, and 168.2 and
+  90.3 ps after ``mgmt_clk`` (hand-off constraints of release 1.3, RS5). The registers that drive ``sym*`` and
   ``lpi_req*`` and take ``dec*`` and ``lpi_quiet*`` must be clocked to meet those
   arrivals, and the hand-off constraints state them as numbers.
 - Partition views. The top is timed with each partition as its own timing view
@@ -298,16 +294,16 @@ reference pin on those paths.
      - 95.724
    * - ``vdfe_top``
      - ``dsp_clk``
-     - 415.746
-     - 221.044
+     - 424.007
+     - 225.730
    * - ``vdfe_top``
      - ``mgmt_clk``
-     - 163.235
-     - 85.804
+     - 168.221
+     - 90.319
 
 The files therefore give setup at SS and hold at FF exactly as sign-off, and
 ``make check-handoff`` holds them to sign-off's slack within 2 ps (runs HO1
-and RS3).
+and RS5).
 They are not exact at other corners. Timed at SS for hold or at FF for setup,
 input paths read pessimistic and output paths optimistic by the difference in
 clock latency between SS and FF, up to 162 ps at the top, so hold at SS and

@@ -824,6 +824,16 @@ GT2S ran on the tree that was then committed as 34d270c.
      - \-
      - \-
      - `idle-power-ss.rst`_
+   * - RS5
+     - all seven configurations, 3a615da
+     - make signoff from a clean checkout: seven SIGNOFF PASS under the release bars, every own check passed, 2 h 11 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release-rs5.rst`_
 
 .. _sizing.rst: sizing.rst
 .. _port-placement.rst: port-placement.rst
@@ -852,6 +862,7 @@ GT2S ran on the tree that was then committed as 34d270c.
 .. _b1-eco.rst: b1-eco.rst
 .. _idle-power-ss.rst: idle-power-ss.rst
 .. _top-mend.rst: top-mend.rst
+.. _release-rs5.rst: release-rs5.rst
 
 The layout pictures ``vdfe_port.png``, ``vdfe_top.png``,
 ``vdfe_port_1ghz.png``, ``vdfe_top_1ghz.png`` and ``vdfe_top_b1.png`` are

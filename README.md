@@ -22,33 +22,38 @@ format are in `doc/interface.rst`, the review of the plan is
 
 ## Status
 
-Release 1.2 is commit 443b012. `make signoff` from a clean checkout of it (run
-RS4) rebuilt both steppings and the 1 GHz grade of both levels to GDS, ran the
-sign-off command with the release bars on all six configurations, one after
-another, and passed every own check of A0, B0 and the grade. All six are
-SIGNOFF PASS and signed off. Release 1.1's final layouts of both steppings are
-byte for byte those of RS3 (`runs/release-rs4.rst`). The commits after 443b012
-change documents alone.
+Release 1.3 is commit 3a615da. It mends two defects of the top's logic that
+every earlier release has (`runs/top-mend.rst`): an `MSE_CTRL` write in the
+cycle in which a completed sum was stored stored it shifted by the new window,
+and the configuration crossing could perform an access that it answered with
+RESET, after a short DSP reset or at power-up with `mgmt_clk` starting late.
+The testbench runs `mse_restart` and `reset_write` fail on the released RTL
+and pass now. Every top was laid out again from the mended RTL (A0 and the
+grade by their flows, B0 and B1 by their ECOs), and the partitions' layouts
+are release 1.2's. The idle power ratio is now judged at SS, 0.63 V and 100 C,
+where the requirements hold every target (`runs/idle-power-ss.rst`).
+`make signoff` from a clean checkout of 3a615da (run RS5,
+`runs/release-rs5.rst`) rebuilt every level of A0, B0, the grade and B1 to
+GDS, ran the sign-off command with the release bars on all seven
+configurations, one after another, and passed every own check, in 2 h 11 min
+at `THREADS=14`. All seven are SIGNOFF PASS and signed off, and their final
+files equal those of the record runs byte for byte. The commits after 3a615da
+change documents and run records alone.
 
-| Configuration | Record run | Release run RS4 | Verdict |
+| Configuration | Record run | Release run RS5 | Verdict |
 |---|---|---|---|
-| `vdfe_port` (A0) | SO4 PASS | SIGNOFF PASS, release bars | signed off |
-| `vdfe_top` (A0) | ST5 PASS | SIGNOFF PASS, release bars | signed off |
-| `vdfe_port_b0` | SB2 PASS | SIGNOFF PASS, release bars | signed off |
-| `vdfe_top_b0` | TB4 PASS | SIGNOFF PASS, release bars | signed off |
-| `vdfe_port_1ghz` | GP2 PASS | SIGNOFF PASS, release bars | signed off |
-| `vdfe_top_1ghz` | GT2S, FAIL on the levels check alone | SIGNOFF PASS, release bars | signed off |
-| `vdfe_top_b1` | FS1 PASS | not in a release run yet; FS2 under the release bars | see below |
+| `vdfe_port` (A0) | SO4, layout unchanged | SIGNOFF PASS, release bars | signed off |
+| `vdfe_top` (A0) | KT1 PASS | SIGNOFF PASS, release bars | signed off |
+| `vdfe_port_b0` | SB2, layout unchanged | SIGNOFF PASS, release bars | signed off |
+| `vdfe_top_b0` | KT2 PASS | SIGNOFF PASS, release bars | signed off |
+| `vdfe_port_1ghz` | GP2, layout unchanged | SIGNOFF PASS, release bars | signed off |
+| `vdfe_top_1ghz` | KT3 PASS | SIGNOFF PASS, release bars | signed off |
+| `vdfe_top_b1` | KT4 PASS | SIGNOFF PASS, release bars | signed off |
 
-Stepping B1 (section below, `runs/b1-eco.rst`) is signed off as a
-configuration of its own, record FS1 and FS2 under the release bars, and every
-own check of the B0 top passed on it (FC1). Release 1.3, one `make signoff`
-over all seven configurations from a clean checkout, has not been run, so B1
-is not yet in a release. The B1 figures below come from commit 3e7a089.
-
-Release 1.2 adds the 1 GHz speed grade (section below, `runs/grade-1ghz.rst`).
-Its constraints and A0's derive every budget that scales with the clock from
-one period line, which leaves A0's constraints as read unchanged.
+Release 1.2 is commit 443b012 (run RS4, `runs/release-rs4.rst`). It added the
+1 GHz speed grade (section below, `runs/grade-1ghz.rst`), whose constraints and
+A0's derive every budget that scales with the clock from one period line. It
+and the releases before it carry both defects.
 
 Release 1.1 is commit f1ee039 (run RS3, `runs/release-rs3.rst`) and stays
 buildable from that commit. It changed these from release 1.0 (commit
@@ -76,36 +81,38 @@ is `runs/release-rs2.rst`. It signed off three configurations and left the B0
 top SIGNOFF OPEN on the tool row that 1.1 removes.
 
 B0 is an ECO on the A0 databases (runs E1 for the partition and E3 for the
-top). The figures below are those of RS3's sign-off runs and own checks where
-RS3 gives them, which RS4 repeated on the same layouts, and every figure names
-its run in `runs/`, whose records give the commands.
+top). The partitions' figures are those of their record runs on the layouts
+that release 1.3 keeps, the tops' those of the record runs KT1 and KT2 and of
+the own checks KC1 on release 1.3's layouts, and RS5 repeated every one from a
+clean checkout. Every figure names its run in `runs/`, whose records give the
+commands.
 
 | Target | Limit | A0 | B0 | Runs | State |
 |---|---|---|---|---|---|
-| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | +39.8 ps | RS3 | met |
-| hold, partition, FF | 0 ps, 5 ps (B0 10 ps) uncertainty | +11.5 ps | +8.2 ps | RS3 | met |
-| setup / hold, top | 0 ps | +104.5 / +5.5 ps | +104.5 / +7.3 ps | RS3 | met |
-| flat setup / hold across both levels | 0 ps | +37.6 / +6.3 ps | +37.6 / +4.8 ps | RS3 | met |
-| clock skew over both levels | 100 ps | 19.8 ps SS | 19.8 ps SS | RS3 | met |
-| insertion delay through the hierarchy | 595 ps | 382.8 ps SS | 382.8 ps SS | RS3 | met |
-| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 199 / 176 / 10 ps | 199 / 176 / 10 ps | RS3 | met |
-| latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | RS3 | met |
-| throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | RS3 | met |
-| standard-cell power, all ports quiet, over full load | 15% | 3.48% | 3.46% | RS3 | met |
-| SLVT share | 28% of cells | 1.59% | 1.56% | RS3 | met |
-| transition on data nets, partition / top | 100 ps in A0, 75 ps in B0 (every pin of the B0 partition) | 71.1 / 70.1 ps | 66.7 / 70.1 ps | B1, SB1, RS3 | met |
-| transition on the top's clock network | 100 ps in both steppings; the B0 top's sign-off holds it to 75 ps | 58.3 ps, trunk 47.1 ps | the same | T4, RS3 | met |
-| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | 0.26% / 1.40% | RS3 | met |
-| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | same | RS3 | met |
-| B0 moved instances per partition | 3% (873) | | 0 | RS3 | met |
-| hold cells over cell area, partition / top | under 8% in B0; the A0 top at most 4% | 3.51% / 3.35% | 4.40% / 6.62% | B1, RS3 | met |
-| B0 netlists equal to A0 | proved | | 22,520 and 14,194 points | RS3 | met |
-| DRC and LVS | no error beyond a stock block's | passed | passed | RS3 (D1) | met |
-| coverage of lines and branches | 90% | 99.2% / 97.6% | same | RS3 | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | RS3 | met |
-| scan shift through every chain | 36 chains | all pass | all pass | RS3 | met |
-| no unknown control output after reset | none | none | none | RS3 | met |
-| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | within 0.04 ps | RS3 | met |
+| setup, partition, SS with 5% OCV | 0 ps at 1.111 ns | +39.8 ps | +39.8 ps | SO4, SB2 | met |
+| hold, partition, FF | 0 ps, 5 ps (B0 10 ps) uncertainty | +11.5 ps | +8.2 ps | SO4, SB2 | met |
+| setup / hold, top | 0 ps | +88.5 / +4.9 ps | +86.9 / +7.1 ps | KT1, KT2 | met |
+| flat setup / hold across both levels | 0 ps | +37.6 / +5.5 ps | +37.6 / +7.2 ps | KC1 | met |
+| clock skew over both levels | 100 ps | 28.4 ps SS | 28.4 ps SS | KC1 | met |
+| insertion delay through the hierarchy | 595 ps | 390.8 ps SS | 390.8 ps SS | KC1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 203 / 177 / 18 ps | 203 / 177 / 18 ps | KC1 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | 12 cycles | KT1, KT2 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | 1000 | KT1, KT2 | met |
+| standard-cell power, all ports quiet, over full load, SS 0.63 V 100 C | 15% | 7.44% | 7.46% | RS5 (TT 3.49%) | met |
+| SLVT share | 28% of cells | 1.65% | 1.62% | RS5 | met |
+| transition on data nets, partition / top | 100 ps in A0, 75 ps in B0 (every pin of the B0 partition) | under 100 ps | under 75 ps | KT1, KT2, SB2 | met |
+| transition on the top's clock network | 100 ps in both steppings; the B0 top's sign-off holds it to 75 ps | under 75 ps | under 75 ps | KT2 | met |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.24% / 1.39% | 0.26% / 1.40% | SO4, KT1, SB2, KT2 | met |
+| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | same | KT1, KT2 | met |
+| B0 moved instances per partition | 3% (873) | | 0 | KC1 | met |
+| hold cells over cell area, partition / top | under 8% in B0; the A0 top at most 4% | 3.51% / 3.52% | 4.40% / 5.38% | B1, KC1 | met |
+| B0 netlists equal to A0 | proved | | 22,520 and 14,238 points | RS5 | met |
+| DRC and LVS | no error beyond a stock block's | passed | passed | KT1, KT2 (D1) | met |
+| coverage of lines and branches, top bench | 90% | 99.0% / 98.2% | same | RS5 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | RS5 | met |
+| scan shift through every chain | 36 chains | all pass | all pass | RS5 | met |
+| no unknown control output after reset | none | none | none | RS5 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | within 0.03 ps | RS5 | met |
 
 DRC and LVS are judged by the sign-off command on the windows of the die that
 it draws in each run, and passed in every whole run; run D1 adds twelve further
@@ -113,15 +120,18 @@ seeded DRC draws of the partition, all passed.
 
 What is open:
 
-- Release 1.3: `make signoff` over all seven configurations, B1 among them,
-  from a clean checkout has not been run. B1 has passed its sign-off runs and
-  own checks on their own (FS1, FC1).
 - Figures that involve the SRAM paths, SRAM power and IR drop rest on the
   kit's typical-only SRAM views and are estimates (see `doc/integration.rst`).
-- The trunk's 45 ps aim is missed by 2.1 ps at one pin, `u_port7/dsp_clk`,
-  47.1 ps at SS (43.8 at TT, 42.7 at FF); every other trunk pin is at or under
-  44.3 ps. The register tree's own pins reach 58.3 ps at SS, as in release 1.0.
-  All are under the 75 ps that the B0 top's sign-off holds them to (T4).
+- The trunk's 45 ps aim was missed by 2.1 ps at `u_port7/dsp_clk` on release
+  1.1's layout (47.1 ps at SS, T4). The clock pins' transitions were not read
+  one by one on release 1.3's layout; the B0 top's electrical check, which
+  holds them to 75 ps, passed (KT2, RS5).
+- The crossing has two limits that the review of the mend found and the
+  documents state (design review, X1 and X2): a `COEF` high-half write whose
+  answer a DSP reset destroys is answered RESET but keeps its SRAM word, and
+  with `dsp_clk` several times slower than `mgmt_clk` a management reset can
+  give the next request the old answer, so `dsp_clk` must be at least as fast
+  as `mgmt_clk`.
 
 Known weaknesses: two mutants survive that change only power (the coefficient
 SRAM enable and a partition's configuration clock gate forced on), which the
@@ -137,15 +147,19 @@ than the flow's own extraction and timing (161.0 against 146.5 ps at
 hold uncertainty at the partitions' clock pins during hold repair, a figure
 measured on this trunk that a changed trunk must measure again. The B0 ECO's
 hold repair at the top still pads ends that already meet its margin and builds
-from `BUFx2` and `BUFx4`: it adds 1,381 cells (E3), within the 8% bar; it is
-the release 1.0 ECO script, kept as it was.
+from `BUFx2` and `BUFx4`: it adds 799 cells on release 1.3's A0 top (KC1),
+within the 8% bar; it is the release 1.0 ECO script, kept as it was. The
+testbench's power-up case rests on one random start (seed 760), and every write
+of its reset grid was answered RESET, so the checks after an OK answer there
+never ran (`runs/top-mend.rst`).
 
 The requirements' cell counts are estimates, and the specification corrects
-them to the synthesized sizes (19,842 cells in the partition and 11,653 at the
+them to the synthesized sizes (19,842 cells in the partition and 11,666 at the
 top). The locked ceiling of the size check is twice each level's estimate.
 
-The RTL is frozen at commit a58d897. A later RTL change needs a reason from a
-report, a review finding or a failing test, given in its commit message.
+The RTL was frozen at commit a58d897. A later RTL change needs a reason from a
+report, a review finding or a failing test, given in its commit message; the
+mend of commit 13047d3 gives the failing runs `mse_restart` and `reset_write`.
 
 ## Tools
 
@@ -169,28 +183,28 @@ steppings are unchanged by the grade, byte for byte in the release run RS4.
 
 | Target | Limit | Grade | Runs | State |
 |---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | both levels PASS | RS4 (records GP2, GT2S) | met |
-| setup, partition / top, SS | 0 ps at 1.000 ns | +12.0 / +47.5 ps | GP2, GT2S | met |
-| hold, partition / top, FF | 0 ps | +8.0 / +6.1 ps | GP2, GT2S | met |
-| flat setup / hold across both levels | 0 ps | +14.4 / +0.5 ps | GC1 | met |
-| clock skew / insertion over both levels | 100 / 595 ps | 22.5 / 408.1 ps SS | GC1 | met |
-| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 230 / 178 / 16 ps SS, window 24 ps FF | GC1 | met |
-| worst `dp_clk_en` path into a partition's root clock gate | 0 ps | +275.1 ps SS | GC1 | met |
-| latency, symbol in to decisions out | 13 cycles | 12 cycles | GC1 | met |
-| throughput | 1000 vectors per 1000 cycles | 1000 | GT2S | met |
-| standard-cell power, all ports quiet, over full load | 15% | 3.47% | GC1 | met |
-| SLVT share | 28% of cells | 5.74% | GC1 | met |
-| static IR drop, partition / top | 0.4% / 1.6% | 0.33% / 1.56% | GP2, GT2S | met |
-| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | GP2, GT2S | met |
+| sign-off verdict, release bars | SIGNOFF PASS | both levels PASS | RS5 (records GP2, KT3) | met |
+| setup, partition / top, SS | 0 ps at 1.000 ns | +12.0 / +40.4 ps | GP2, KT3 | met |
+| hold, partition / top, FF | 0 ps | +8.0 / +7.7 ps | GP2, KT3 | met |
+| flat setup / hold across both levels | 0 ps | +14.4 / +4.7 ps | KC1 | met |
+| clock skew / insertion over both levels | 100 / 595 ps | 23.6 / 409.6 ps SS | KC1 | met |
+| T / I / exchanging registers off T + I | 250 / 250 / 50 ps | 229 / 178 / 30 ps SS | KC1 | met |
+| worst `dp_clk_en` path into a partition's root clock gate | 0 ps | +250.7 ps SS | KC1 | met |
+| latency, symbol in to decisions out | 13 cycles | 12 cycles | KT3 | met |
+| throughput | 1000 vectors per 1000 cycles | 1000 | KT3 | met |
+| standard-cell power, all ports quiet, over full load, SS 0.63 V 100 C | 15% | 7.44% | RS5 | met |
+| SLVT share | 28% of cells | 5.79% | RS5 | met |
+| static IR drop, partition / top | 0.4% / 1.6% | 0.33% / 1.56% | GP2, KT3 | met |
+| die area, partition / top | 10,330 / 115,000 um2 | 10,269 / 114,810 um2 | GP2, KT3 | met |
 | placed partition utilization | 52% to 57% | 52.8% | GC1 | met |
-| top's hold cells over its cell area | 4% | 3.29% | GC1 | met |
-| scan shift through every chain | 36 chains | all pass | GC1 | met |
-| no unknown control output after reset | none | none | GC1 | met |
-| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | GC1 | met |
+| top's hold cells over its cell area | 4% | 2.75% | KC1 | met |
+| scan shift through every chain | 36 chains | all pass | RS5 | met |
+| no unknown control output after reset | none | none | RS5 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.05 ps | RS5 | met |
 
 Weaknesses of the grade are listed in `runs/grade-1ghz.rst`. The top's IR drop
-leaves 0.04 points to its limit. Flat hold at FF is +0.5 ps on
-`dec4_data[13]`, whose reference register in flat timing is a partition
+leaves 0.04 points to its limit. Flat hold at FF is +4.7 ps on
+`dec4_data[9]`, whose reference register in flat timing is a partition
 register. SLVT is chosen by slack, but the repair that takes it sizes all cells
 together, so SLVT is not confined to the loop cones.
 
@@ -204,34 +218,37 @@ map). The RTL and testbench changes are patches in `eco/`, applied to copies in
 next-state logic of the changed registers and of the new counter from the
 synthesized patched RTL into the routed B0 top, removes the old logic that
 then drives nothing, and places, repairs and routes incrementally. The
-partition is B0's. The ECO's cells lie in the south strip under the monitor
-(red added, blue removed):
+partition is B0's. The copied logic lies in the south strip under the monitor,
+and hold buffers of the ECO's repair lie along the strips (red added, blue
+removed):
 
 <img src="runs/vdfe_top_b1_eco.png" width="300" alt="cells added and removed by the B1 ECO">
 
 | Target | Limit | B0 | B1 | Runs | State |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS, 30 checks; 31 under the release bars | FS1, FS2 | met |
-| setup / hold, top | 0 ps | +104.5 / +7.3 ps | +104.3 / +7.3 ps | FS1 | met |
-| flat setup / hold across both levels | 0 ps | +37.6 / +4.8 ps | +37.6 / +4.7 ps | FC1 | met |
-| clock skew / insertion over both levels | 100 / 595 ps | 19.8 / 382.8 ps | 24.3 / 387.3 ps | FC1 | met |
-| moved instances of the top against B0 | 3% | | 0 of 23,417 (431 added, 187 removed) | F2, FC1 | met |
-| hold cells over the top's cell area | 8% | 6.62% | 6.57% | FC1 | met |
-| latency / throughput | 13 cycles / 1000 | 12 / 1000 | 12 / 1000 | FC1 | met |
-| quiet over full-load power | 15% | 3.46% | 3.47% | FC1 | met |
-| SLVT share | 28% | 1.56% | 1.56% | FC1 | met |
-| static IR drop, top | 1.6% | 1.40% | 1.40% | FS1 | met |
-| ECO netlist equal to the patched RTL | proved | | 1,442 points | FC1 | met |
-| the rest of the top equal to B0 | proved | | 14,194 points | FC1 | met |
-| mutants of the change killed | every one | | 5 of 5 | FM2 | met |
-| scan shift, reset check, frozen macros and grid | pass | pass | pass | FC1 | met |
-| hand-off constraints give sign-off's slack | 2 ps | within 0.04 ps | within 0.013 ps | FS2 | met |
-| release run over seven configurations | SIGNOFF PASS | | not run | | open |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS, 30 checks; under the release bars 31 checks | KT4, RS5 | met |
+| setup / hold, top | 0 ps | +86.9 / +7.1 ps | +86.7 / +7.1 ps | KT2, KT4 | met |
+| flat setup / hold across both levels | 0 ps | +37.6 / +7.2 ps | +37.6 / +7.2 ps | KC1 | met |
+| clock skew / insertion over both levels | 100 / 595 ps | 28.4 / 390.8 ps | 32.6 / 395.0 ps | KC1 | met |
+| moved instances of the top against B0 | 3% | | 1 of 23,506 (495 added, 18 resized, 187 removed) | K4, KC1 | met |
+| hold cells over the top's cell area | 8% | 5.38% | 5.51% | KC1 | met |
+| latency / throughput | 13 cycles / 1000 | 12 / 1000 | 12 / 1000 | KT2, KT4 | met |
+| quiet over full-load power, SS 0.63 V 100 C | 15% | 7.46% | 7.48% | RS5 | met |
+| SLVT share | 28% | 1.62% | 1.62% | RS5 | met |
+| static IR drop, top | 1.6% | 1.40% | 1.40% | KT2, KT4 | met |
+| ECO netlist equal to the patched RTL | proved | | 1,450 points | KC1 | met |
+| the rest of the top equal to B0 | proved | | 14,238 points | KC1 | met |
+| mutants of the change killed | every one | | 30 of 30, 19 of 20B1 | RS5 | met |
+| scan shift, reset check, frozen macros and grid | pass | pass | pass | RS5 | met |
+| hand-off constraints give sign-off's slack | 2 ps | within 0.03 ps | within 0.03 ps | RS5 | met |
 
 Weaknesses of B1 are listed in `runs/b1-eco.rst`: the proof against the RTL
 leaves the registers free and could not locate a fault planted in the copied
 logic (the target still failed), the counter's eight flip-flops are off the
-scan chains, and the flip-flops on one clock leaf net add 4.5 ps of skew.
+scan chains, and the flip-flops on one clock leaf net add 4.5 ps of skew
+(FC1; 4.2 ps on release 1.3's layout, KC1). On release 1.3's B0 top the ECO's
+hold repair also added 60 buffers in the west and east strips, away from the
+change, whose cause was not traced (`runs/top-mend.rst`).
 `make b1-checks` runs the own checks, `make prove-top-b1 prove-top-b1-others`
 the proofs and `make mutants-b1` the mutants of the change.
 
@@ -256,7 +273,7 @@ project's own checks are `make flat` (flat timing across both levels),
 `make scan-shift-port scan-shift-top` (every scan chain),
 `make xcheck-port xcheck-top` (no unknown control output after reset),
 `make check-floorplan`, `make slvt-share`, `make latency`,
-`make idle-power` and `make hold-buffers-top-a0` (the A0 top's hold cells
+`make idle-power` (judged at SS) and `make hold-buffers-top-a0` (the A0 top's hold cells
 under 4% of its cell area). `make signoff` first runs `make check-pending` and
 stops if a pending row is not a tool row. It then builds both steppings and
 the grade to GDS with their views, applies the sign-off command's release bars
@@ -265,7 +282,8 @@ to `vdfe_port`, `vdfe_top`, `vdfe_port_b0`, `vdfe_top_b0`, `vdfe_port_1ghz`,
 the project's own checks with `make check-handoff`, the B0 proofs `make
 prove-port-b0 prove-top-b0`, the grade's `make grade-checks` and B1's checks,
 proofs and mutants; it fails if any of them does. For four configurations it took 2 h 42 min from a clean checkout at
-`THREADS=12` (RS3), and for six 4 h 5 min at `THREADS=14` (RS4).
+`THREADS=12` (RS3), for six 4 h 5 min at `THREADS=14` (RS4), and for seven
+2 h 11 min at `THREADS=14` (RS5).
 
 The B0 stepping's own checks are `make b0-checks`: flat timing under the B0
 constraints, scan shift, the reset check, SLVT share, latency and idle power on
