@@ -78,10 +78,53 @@ foreach inst [$block getInsts] {
 proc net_pins {net} {
   lsort [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
 }
-set start_nets {}
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] [net_pins $net]
+proc net_snapshot {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
 }
+
+# instances that are new, or whose cell or place differ, since a snapshot that starts with cell and place
+proc changed_since {snapshot} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    if {[is_fill $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      dict set changed $name 1
+      continue
+    }
+    lassign [dict get $snapshot $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# nets whose pins changed since a net snapshot, or that reach a changed instance, lose their wires
+proc unroute_changed {nets changed} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+    foreach term [$net getITerms] {
+      if {[dict exists $changed [[$term getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {!$touched} continue
+    incr count
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $count
+}
+set start_nets [net_snapshot]
 close [open $reports.figures w]
 eco_figures B0
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout cap slew} > $reports.start
@@ -249,50 +292,28 @@ proc count_changes {} {
   set added 0
   set resized 0
   set moved 0
-  set changed {}
   foreach inst [$::block getInsts] {
     if {[is_fill $inst]} continue
     set name [$inst getName]
     if {![dict exists $::start $name]} {
       incr added
-      dict set changed $name 1
       continue
     }
     lassign [dict get $::start $name] master location
     if {$master ne [[$inst getMaster] getName]} {
       incr resized
-      dict set changed $name 1
     }
     if {$location ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       incr moved
-      dict set changed $name 1
     }
   }
-  set ::counts [format "instances against B0: %d moved (%.2f%% of %d placed), %d added, %d resized, %d removed" \
-    $moved [expr {100.0 * $moved / $::placed}] $::placed $added $resized [llength $::removed]]
-  return $changed
+  format "instances against B0: %d moved (%.2f%% of %d placed), %d added, %d resized, %d removed" \
+    $moved [expr {100.0 * $moved / $::placed}] $::placed $added $resized [llength $::removed]
 }
-set changed_insts [count_changes]
 
 # wires
 # nets whose pins changed, or that reach a new, resized or moved cell, lose their wires and are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
-  foreach term [$net getITerms] {
-    if {[dict exists $changed_insts [[$term getInst] getName]]} {
-      set touched 1
-    }
-  }
-  if {!$touched} continue
-  incr rerouted
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $rerouted nets routed again"
+puts "eco: [unroute_changed $start_nets [changed_since $start]] nets routed again"
 global_route -end_incremental -congestion_report_file $reports.congestion
 
 set route_reports [file normalize $reports]
@@ -316,39 +337,17 @@ if {[sta::max_slew_violation_count] > 0} {
     if {[is_fill $inst]} continue
     dict set routed_insts [$inst getName] [list [[$inst getMaster] getName] [list {*}[$inst getLocation] [$inst getOrient]]]
   }
-  set routed_nets {}
-  foreach net [$block getNets] {
-    dict set routed_nets [$net getName] [net_pins $net]
-  }
+  set routed_nets [net_snapshot]
   global_route -start_incremental
   repair_limits
   legalize
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]}]
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      set cell [$inst getName]
-      if {![dict exists $routed_insts $cell] || [dict get $routed_insts $cell] ne
-          [list [[$inst getMaster] getName] [list {*}[$inst getLocation] [$inst getOrient]]]} {
-        set touched 1
-      }
-    }
-    if {!$touched} continue
-    incr rerouted
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: $rerouted nets routed again for slew"
+  puts "eco: [unroute_changed $routed_nets [changed_since $routed_insts]] nets routed again for slew"
   global_route -end_incremental -congestion_report_file $reports.slew_congestion
   detailed_route -output_drc $route_reports.slew_drc -bottom_routing_layer $bottom_routing_layer \
     -top_routing_layer $top_routing_layer -verbose 1
 }
 check_antennas -report_file $route_reports.antenna
-count_changes
+set counts [count_changes]
 puts "eco: $counts"
 set file [open $reports.figures a]
 puts $file $counts
