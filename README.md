@@ -38,7 +38,8 @@ GDS, ran the sign-off command with the release bars on all seven
 configurations, one after another, and passed every own check, in 2 h 11 min
 at `THREADS=14`. All seven are SIGNOFF PASS and signed off, and their final
 files equal those of the record runs byte for byte. The commits after 3a615da
-change documents and run records alone.
+change documents and run records, and in 551c953 the B1 ECO script's form,
+whose B1 files come out byte for byte the same.
 
 | Configuration | Record run | Release run RS5 | Verdict |
 |---|---|---|---|
